@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix that the plan and the interface now carry, and the bench run
+or script that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A free-running dither counter meets the window at a different phase in
+       each frame, so late minus early swings with the frame and depends on when
+       reset was released.
+     - serious
+     - The dither counter is loaded at the pass's first pair, and the 64-tap
+       pass is exactly one dither period. T stays at 64, the only length from 32
+       to 96 with equal halves.
+     - ``test=tracking``: a centred symmetric pulse gives zero error, a pulse
+       one sample later gives a positive error, both against the model.
+   * - R2
+     - Readouts of whole echoes need about three times the stream at A = 1, so
+       tracking records wait and drop, and records carry no channel or frame.
+     - serious
+     - Readouts go in records of 16 bins with a header naming channel, echo,
+       group and frame. A is at least 4. Tracking records go ahead of bin
+       records. Each group starts again right after its own record (see S2).
+     - ``test=stalls``: all channels read out in one frame, every tracking
+       record matched by frame number, drops only under a stalled stream and
+       counted.
+   * - R3
+     - A template update takes hundreds of cycles of handshakes and overlaps the
+       echo's window, so a frame mixes old and new taps.
+     - serious
+     - Template writes are accepted only while the echo is disabled (see S3).
+     - ``test=templates``: a write to an enabled echo gets SLVERR and the
+       correlations do not change.
+   * - R4
+     - A clear pass after restart meets envelope writes when the first frame
+       marker comes early, and span bins keep stale sums across a stop.
+     - serious
+     - The first frame of every accumulation stores instead of adding. There is
+       no clear pass.
+     - ``test=restarts``: frame markers 1 to 200 cycles after release, against
+       the model from the first full frame. Gate simulation from random SRAM
+       contents in sign-off.
+   * - R5
+     - A settings write a few cfg cycles after a run write, before the status
+       is synchronized, is accepted while the channel clock runs.
+     - serious
+     - Stop is a four-phase request and acknowledge. Settings need the request
+       set and the acknowledge stopped. A write that changes the request while
+       the two differ gets SLVERR.
+     - ``test=registers``: a settings write in every cfg cycle 0 to 20 after a
+       run write, and a stop at each cycle of a restart.
+   * - R6
+     - Six synchronizers cannot reset the stop controller and the crossing
+       halves from the chip reset alone.
+     - serious
+     - Ten synchronizers: per channel one on the ungated clock from ``rst_n``
+       alone and one on the gated clock from that reset or a stop.
+     - ``test=reset``: minimum-length chip resets during transfers. Sign-off
+       ``crossings`` and recovery and removal at both corners.
+   * - R7
+     - ``set_false_path -hold`` on crossings may be read as declaring live
+       paths false.
+     - serious
+     - No change. The setup side stays bounded by ``set_max_delay
+       -ignore_clock_latency``. A hold check between asynchronous clocks has no
+       defined edge pair. Each such line carries its reason.
+     - Sign-off ``exceptions`` and ``constrained`` in both modes.
+   * - R8
+     - Windows and spans of echoes near either end of the frame leave it.
+     - serious
+     - Window and span starts are clamped into the frame.
+     - ``test=tracking``: echoes in bins 1, 15, 151 and 166.
+   * - R9
+     - Top sinks of ``ch_clkN`` near the root gate are clocked about 2 ns before
+       the partition's flops, against the 0.6 ns skew limit.
+     - serious
+     - Every top sink of ``ch_clkN`` but the root gate is balanced to the
+       partition's mean register latency.
+     - The skew and insertion script on the routed top, and flat timing. Not
+       built yet.
+   * - R10
+     - With the platform's clock-wire RC the farthest ``core_clk`` flops see
+       about 3.3 ns of insertion against 2.7 ns.
+     - serious
+     - Trunks on Metal4 and Metal5 at double width and spacing with
+       ``sg13g2_buf_16`` repeaters, estimated with those layers' resistance.
+     - The insertion-delay script on the routed top. Not built yet.
+   * - R11
+     - Gray pointer bits bounded at 7.5 ns plus launch skew can let two pointer
+       steps overlap.
+     - minor
+     - Gray pointers and handshake lines are bounded at 5.0 ns.
+     - Sign-off ``constrained`` and ``exceptions``, and the 5.0 ns bound in the
+       constraints.
+   * - R12
+     - A mean magnitude of 2,048 wraps an 11-bit envelope, and 32 frames of
+       2,048 overflow a 16-bit profile bin.
+     - minor
+     - Magnitudes saturate at 2,047.
+     - ``test=tracking``: a full-scale negative burst.
+   * - R13
+     - The steer loop takes 11 cycles, not 10.
+     - minor
+     - Pipeline recounted: the command is at the port 10 cycles after the last
+       pair is registered, within the interface's 11 and the requirement's 12.
+     - ``FIGURE steer_latency_cycles`` of ``test=workload``, held to 12 by the
+       sign-off goal.
+   * - R14
+     - Clipped echoes give equal neighbouring bins with no strict maximum, and
+       the stronger-peak rule can swap echoes.
+     - minor
+     - A maximum is at least its left neighbour and more than its right. Echo 0
+       is the earlier peak when both echoes are placed.
+     - ``test=tracking``: a flat-topped peak and two equal peaks.
+   * - R15
+     - At T = 96 the partition would reach 56% before the tree and repair.
+     - minor
+     - First floorplan 1,000 x 1,700 um. The outline is set at RTL freeze from
+       the measured area.
+     - The utilization check on the placed partition.
+   * - R16
+     - Against an ideal outside clock the phase output misses and the sample
+       input fails hold.
+     - minor
+     - No change. The neighbours are balanced to the same insertion delay, so
+       port delays count from the mean register arrival.
+     - Sign-off ``sdc`` and ``clocks`` on the ports.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With only a surface echo, the search still picks two maxima, so a noise
+       maximum ahead of the surface becomes echo 0 and the surface is tracked
+       as echo 1, or not at all when echo 1 is disabled.
+     - serious
+     - Peaks must reach ``SEARCH_THRESHOLD``. Positions decide the order only
+       when two peaks pass and both echoes are enabled. Otherwise the strongest
+       peak goes to the lowest enabled echo and the other stays unplaced.
+     - ``test=tracking``: one strong echo over noise maxima below the
+       threshold places only echo 0.
+   * - S2
+     - Pausing a whole echo's accumulation for its readout loses up to half of
+       the frames when all channels read out together.
+     - serious
+     - Each group of 16 bins has its own frame count and starts again with the
+       first span after its own record. Only a group whose record is waiting
+       skips frames.
+     - ``test=workload`` and ``test=stalls``: each group's next record follows
+       within one frame while the stream is free.
+   * - S3
+     - A tracker can be placed halfway through a template update, since writes
+       were allowed while the echo was unplaced.
+     - serious
+     - Template writes are accepted only while the echo is disabled, and echo
+       enables are 0 after reset. An echo is enabled through the stop sequence
+       after its whole template is written.
+     - ``test=templates``.
+   * - S4
+     - A template write right after a restart reaches a partition that is still
+       in reset.
+     - serious
+     - Template writes need ``STOP`` = 0 and ``STOPPED`` = 0. ``STOPPED`` is 1
+       after reset and clears only after the partition's reset is released.
+     - ``test=templates`` and ``test=reset``: a template write in the first
+       cycles after a restart and after a chip reset.
+   * - S5
+     - A placement written by core on the edge that sets the stop request can
+       reach the channel after its gate closed and be applied after restart.
+     - serious
+     - The search is aborted by the stop write and armed again by the restart
+       write. The ch half of the placement FIFO, on the ungated clock, discards
+       every entry from the stop request until the restart is complete.
+     - ``test=acceptance`` and ``test=registers``: stops written at each cycle
+       around a search's end, compared with the model after restart.

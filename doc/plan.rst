@@ -1,0 +1,430 @@
+Pitcairn-DCR plan
+=================
+
+Pitcairn-DCR is the four-channel dual-comb ranging engine of a scanning
+profilometer. Each channel takes two 12-bit samples per cycle from its scan
+head's front-end, tracks up to two echoes (a surface and one sub-surface
+interface), steers the front-end's sample delay line for each echo, and
+averages the echo waveforms. Results leave on a 32-bit AXI4-Stream port and
+firmware controls the block over AXI4-Lite. The behaviour at the ports and
+registers is specified in the interface document, which this plan does not
+repeat.
+
+The design is built in IHP SG13G2 at 133 MHz (slow corner, 1.08 V, 125 C) as
+two levels: the channel partition ``dcr_channel``, hardened once and placed four
+times (``u_ch0`` to ``u_ch3``), and the top ``pitcairn_dcr``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Setup / hold uncertainty (ns)
+     - Domain
+   * - ``core_clk``
+     - 7.5
+     - 0.25 / 0.05
+     - coarse search, core halves of the crossings, stream output
+   * - ``cfg_clk``
+     - 15.0
+     - 0.45 / 0.05
+     - register file, cfg halves of the handshakes
+   * - ``ch_clk0`` to ``ch_clk3``
+     - 7.499
+     - 0.25 / 0.05
+     - one partition each, plus its stop controller and ch halves of the crossings at the top
+
+``cfg_clk`` and ``core_clk`` come from the chip clock tree with aligned edges,
+so paths between them are timed as synchronous. ``ch_clkN`` is taken at the
+fast end of its +/-100 ppm range (7.499 ns) and is asynchronous to everything
+else.
+
+There are two modes. ``func`` is normal operation. In ``shift`` every clock runs
+at 40 ns (25 MHz), ``scan_en`` and ``test_mode`` are 1, all clock gates are open
+and every asynchronous reset is held inactive by ``test_mode``.
+
+Channel partition
+-----------------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ch_clk``
+     - in
+     - 1
+     - Gated channel clock from the top's root gate.
+   * - ``rst_n``
+     - in
+     - 1
+     - Partition reset from the top's gated-clock synchronizer, asynchronous assertion, release on ``ch_clk``.
+   * - ``fe_sample``, ``fe_frame``
+     - in
+     - 24, 1
+     - From the ``feN_`` ports, registered at the partition's input.
+   * - ``fe_phase0``, ``fe_phase1``
+     - out
+     - 10, 10
+     - Phase commands, straight from registers.
+   * - ``stop_req``
+     - in
+     - 1
+     - Finish work in flight and start nothing new.
+   * - ``stat_idle``
+     - out
+     - 1
+     - High when ``stop_req`` is high and nothing is in flight or queued.
+   * - ``env_valid``, ``env_first``, ``env_data``
+     - out
+     - 1, 1, 11
+     - Envelope value, one every 8 cycles, ``env_first`` with bin 0.
+   * - ``res_valid``, ``res_last``, ``res_data``, ``res_ready``
+     - out, out, out, in
+     - 1, 1, 32, 1
+     - Record words, valid and ready handshake.
+   * - ``place_valid``, ``place_en``, ``place_pos0``, ``place_pos1``
+     - in
+     - 1, 2, 12, 12
+     - Placement, a one-cycle pulse. ``place_en[E]`` says that echo E is placed.
+   * - ``tmpl_valid``, ``tmpl_echo``, ``tmpl_index``, ``tmpl_data``
+     - in
+     - 1, 1, 6, 12
+     - Template tap write, a one-cycle pulse.
+   * - ``set_echo_en``, ``set_dither``, ``set_err_shift``, ``set_kp``, ``set_ki``, ``set_accum``
+     - in
+     - 2, 3, 4, 8, 8, 13
+     - Settings, static while ``ch_clk`` runs.
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - Scan.
+
+Sample path
+~~~~~~~~~~~
+
+Samples are registered at the port (cycle 0 of every path below). A frame
+counter gives the pair index, 0 to 1,335, and the frame number. A delay line of
+14 pairs holds the samples for the early half of each window pass, and one
+15-to-1 multiplexer picks the pair ``2d`` cycles old. Both trackers share it,
+since the dither offset is a channel setting.
+
+Window tracker
+~~~~~~~~~~~~~~
+
+Each tracker holds its 64 taps in flip-flops behind a clock gate that opens
+only for a write to that echo. The template length T stays at 64. The early and
+late halves of the pass must each be one 16-cycle half-period of the dither for
+a centred symmetric pulse to give zero error, and 64 is the only length from 32
+to 96 for which that holds.
+
+The pass is one dither period: the dither counter is loaded at the pass's first
+pair, the first 16 cycles are the early half and the last 16 the late half. Per
+cycle the tracker selects two taps and the current or delayed pair, multiplies
+both samples (two 12 x 12 multipliers, two pipeline stages), adds the two
+products to the half's sum, and keeps the early sum when the late half starts.
+
+Steer loop pipeline, counted in edges after the input register has taken the
+last pair of the pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edges
+     - Work
+   * - tap select
+     - 1
+     - taps ``2j``, ``2j+1`` and the current or delayed pair
+   * - multiply
+     - 2, 3
+     - two 12 x 12 products
+   * - accumulate
+     - 4
+     - half sum plus both products
+   * - difference
+     - 5
+     - ``late - early``, shift and clamp to 16 bits
+   * - gain multiply
+     - 6, 7
+     - ``e * kp`` and ``e * ki``
+   * - integrator
+     - 8
+     - clamped 24-bit integrator
+   * - sum and saturate
+     - 9
+     - ``512 + ((integ + e * kp) >> 14)``, clamped to 10 bits
+   * - output register
+     - 10
+     - ``fe_phaseE``
+
+The new command is at the port 10 cycles after the last pair, one cycle inside
+the interface's bound of 11 and two inside the requirement of 12.
+
+Span accumulator
+~~~~~~~~~~~~~~~~
+
+Each echo has two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros, one for even and
+one for odd bins, so one pair a cycle needs one read and one write in each.
+Pair ``S + i`` of the span reads word ``i`` of both macros on port A, and port
+B writes the sum back two cycles later. Read data goes straight into flip-flops,
+since the macro's read access leaves only about 2 ns of the cycle.
+
+A group's state is whether it is fresh (its next span stores instead of adding),
+how many frames it holds, and whether it is complete. A complete group is
+skipped by the span until its record is sent. The readout reads a complete group
+on port A in cycles outside the echo's span, 16 bins in order, and the result
+formatter sends the bin record. Because the first span after placement or after
+a readout stores, no clear pass is needed, and a stop or reset leaves no stale
+sums behind.
+
+Decimator and result formatter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decimator sums the saturated magnitudes of 8 pairs and sends the mean. The
+result formatter holds one tracking record of 8 words and a skid buffer of bin
+words. It sends the tracking record at the next record boundary, ahead of any
+bin record that has not started, and drops and counts a tracking record that
+finds the previous one still waiting.
+
+Top
+---
+
+Per channel
+~~~~~~~~~~~
+
+Each channel has, above its partition:
+
+- a root clock gate (``sg13g2_slgcp_1`` behind a wrapper, test enable from
+  ``test_mode``) that makes the gated ``ch_clkN`` for the partition;
+- a stop controller on the ungated ``ch_clkN``;
+- two reset synchronizers: one on the ungated clock from ``rst_n`` alone, which
+  resets the stop controller and the channel's halves of the crossings, and one
+  on the gated clock, asserted by ``rst_n`` or by the stop controller, which
+  resets the partition;
+- an envelope FIFO (ch to core, 8 x 12 bits), a result FIFO (ch to core, 16 x
+  33 bits) and a placement FIFO (core to ch, 4 x 26 bits), all with Gray
+  pointers and flip-flop storage in the write domain;
+- a four-phase template write handshake and a four-phase stop request and
+  acknowledge between cfg and ch;
+- a coarse search on ``core_clk`` with one ``RM_IHPSG13_2P_256x16_c2_bm_bist``.
+
+Both halves of every crossing are reset by the chip reset alone, never by a
+stop. The placement FIFO's ch half reads every entry, and passes it to the
+partition only while the stop controller is running and its stop request is
+low.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+There are ten: one for ``core_clk``, one for ``cfg_clk``, and two per channel.
+Each asserts asynchronously and releases after three flip-flop stages of its
+clock. With ``test_mode`` high the output is held inactive.
+
+Stop controller
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Gate
+     - Reset request
+     - Acknowledge
+     - Leaves when
+   * - ``RUN``
+     - open
+     - low
+     - 0
+     - the synchronized stop request is 1
+   * - ``DRAIN``
+     - open
+     - low
+     - 0
+     - ``stat_idle``, both ch-to-core FIFOs empty and the template handshake idle
+   * - ``GATE_OFF``
+     - closed
+     - low
+     - 0
+     - after 2 cycles
+   * - ``STOPPED``
+     - closed
+     - high
+     - 1
+     - the synchronized stop request is 0
+   * - ``OPEN``
+     - open
+     - high
+     - 1
+     - after 4 cycles
+   * - ``RELEASE``
+     - open
+     - low
+     - 1
+     - after 5 cycles, when the gated synchronizer has released
+
+The chip reset puts the controller in ``OPEN``, so every channel runs after
+reset. ``stop_req`` to the partition is high in ``DRAIN``. The acknowledge goes
+through a synchronizer to cfg, where it is ``STATUS.STOPPED``.
+
+Coarse search
+~~~~~~~~~~~~~
+
+The search is armed by the chip reset and by a write of ``CTRL.STOP`` = 0, and
+aborted by a write of 1. Armed, it waits for ``env_first`` and then adds each
+value into its macro (read on port A, write on port B), storing in the first
+frame. After ``N`` frames it scans the 167 bins twice, once for the first peak
+and once for the second, and ends within 400 core cycles of the last searched
+frame. The placement goes to the placement FIFO and the search goes idle until
+it is armed again. With nothing placed it searches again.
+
+Register file and stream output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file is the AXI4-Lite slave on ``cfg_clk``. The settings are
+accepted only while a channel is stopped, so they are static whenever its clock
+runs. That is the reason for their false path in the constraints. A template
+write waits for the ch half of the handshake to take the tap before it is
+answered.
+
+A round-robin arbiter over the four result FIFOs grants one record at a time,
+writes the channel into bits [29:28] of the header, and feeds a two-entry skid
+buffer at the ports. A stopped or stalled channel never blocks the others.
+
+Scan
+----
+
+Chains are stitched by location within each clock domain, at most 600 flops
+each, 8 in each partition and 16 at the top. Chains never end on a
+synchronizer's first stage.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Where
+     - Size (um)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 16
+     - 4 per partition
+     - 702.83 x 136.97
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 4
+     - top, one per channel
+     - 419.95 x 136.97
+
+The macros sit behind wrappers. ``A_DLY`` and ``B_DLY`` are tied to 1 and the
+BIST inputs are tied inactive.
+
+Resets
+------
+
+The chip reset ``rst_n`` is the only reset input. It must be low for at least 4
+cycles of ``cfg_clk`` (60 ns), which covers three synchronizer stages of the
+slowest clock and one cycle of margin, and it resets every domain. Each domain
+then leaves reset on its own clock, so for a few cycles some domains run while
+others are still held. Nothing is lost in that window, because every port that
+accepts transfers belongs to a domain in reset until its own release:
+
+- the AXI4-Lite port holds its ready outputs low until ``cfg_clk`` is released,
+  and template writes are answered SLVERR until the channel reads running;
+- the stream output holds ``m_axis_tvalid`` low until ``core_clk`` is released;
+- a partition ignores samples until its reset is released and its first frame
+  marker arrives.
+
+The only reset of one domain alone is a channel stop. It resets the partition
+(the gated ``ch_clkN`` domain) and nothing else: the stop controller, the
+channel's crossing halves, the register file and the coarse search keep their
+state, and the crossings are idle before the reset asserts, so no Gray pointer
+or handshake line moves. The partition's reset lasts as long as the channel is
+stopped, at least the controller's ``GATE_OFF`` to ``RELEASE`` sequence of 11
+cycles, which clears the three-stage synchronizer and every pipeline in the
+partition (the longest, the steer loop, is 10 cycles deep and is refilled from
+the next window pass).
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Partition core, first floorplan
+     - 1,000 x 1,700 um (1.70 mm2)
+   * - Partition contents
+     - about 420,000 um2 of cells and 385,000 um2 of SRAM, 47% before the
+       clock tree and repair buffers and about 52% after them
+   * - Die
+     - 4,180 x 2,090 um (2:1)
+   * - Partitions
+     - in a row at y = 10 um, x = 40 + 1,040 N um, with 40 um channels between
+       them
+   * - Top strip
+     - y = 1,740 to 2,080 um
+
+Inside the partition the trackers, loop filters and decimator fill the south
+950 um, close to the sample and phase pins. The four SRAMs are stacked on the
+west side of the north part as two facing pairs, one pair per echo. The lower
+macro of each pair is mirrored (MX) and the upper one is R0, so their pin edges
+face a 70 um channel that holds that echo's read-modify-write pipeline. A 270
+um column on the east side carries the sample bus north and holds the result
+formatter and the north-edge pins.
+
+In the top strip, above each partition, sit its slice (root clock gate, stop
+controller, synchronizers, FIFO halves) and its coarse search, whose macro is
+placed R0 with its pins facing south. The register file and the stream arbiter
+sit in the middle under the north-edge AXI pins. Clocks and reset enter at
+mid-west and run north in the west channel to the strip.
+
+Power
+-----
+
+The partition has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply
+pins, and TopMetal1 straps, which are its supply pins. The top adds TopMetal2
+straps over everything. The static drop limit of 3% per rail is shared as 1.5%
+in the partition and 1.5% at the top, since the drops of the two levels add.
+Signals route on Metal2 to Metal5 at both levels.
+
+Clock trees and budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Plan
+   * - ``ch_clk`` insertion, pin to flop
+     - 4.6 ns
+     - 2.0 ns of top trunk to the partition pin and 2.2 ns of partition tree
+   * - ``core_clk`` and ``cfg_clk`` insertion
+     - 2.7 ns
+     - 1.6 ns of trunk to the farthest flop and 0.8 ns of leaf levels
+   * - Skew
+     - 0.5 ns top, 0.6 ns ``ch_clk``
+     - 0.3 ns. Every top sink of ``ch_clkN`` but the root gate is balanced to
+       the partition's mean register latency.
+   * - Channel reset tree
+     - one cycle
+     - The synchronizer's last stage sits at the partition's ``rst_n`` pin. The
+       buffered tree is at most 3.0 ns at the slow corner for recovery and at
+       least 0.75 ns at the fast corner for removal.
+
+The trunks run from the mid-west pins up the west channel and along the strip,
+so the farthest flops are 4.5 to 4.8 mm away. They are routed on Metal4 and
+Metal5 at double width and spacing, with ``sg13g2_buf_16`` repeaters, and their
+delay is estimated with those layers' resistance rather than the platform's
+default clock wire, which is about four times higher.
