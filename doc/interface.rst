@@ -118,8 +118,10 @@ channel then goes through these phases:
 1. The coarse search sums the envelope of ``N`` frames (``SEARCH.FRAMES``),
    starting with the first frame after the restart, and picks peaks.
 2. The placement is applied at the start of the second frame after the last
-   searched frame. If the search places nothing, it runs again over the next
-   ``N`` frames.
+   searched frame. The frame in between, in which the profile is scanned, is
+   not searched. If the search places nothing, it runs again over the ``N``
+   frames that follow that frame. Once anything is placed the search ends for
+   this run, even if only one echo was placed.
 3. From the placement frame on, each placed echo runs one window pass per
    frame, updates its phase command, and adds its span into its bins. One
    tracking record is sent per frame.
@@ -153,13 +155,16 @@ of ``N`` frames into 167 profile bins of 16 bits. Bin ``b`` is a local maximum
 when ``v[b] >= v[b-1]`` and ``v[b] > v[b+1]``, where bins outside 0 to 166 count
 as lower than any value. A maximum is a candidate when ``v[b] >=
 SEARCH_THRESHOLD``. The first peak is the strongest candidate, and the second is
-the strongest candidate at least ``SEARCH.DISTANCE`` bins away from the first.
-Ties go to the lower bin. The position of a peak is ``b * 16 + 8``.
+the strongest other candidate at least ``SEARCH.DISTANCE`` bins away from the
+first. Ties go to the lower bin. A flat top therefore resolves to its last bin.
+The position of a peak is ``b * 16 + 8``.
 
 When both echoes are enabled and two peaks are found, echo 0 is placed at the
 earlier one and echo 1 at the later one. Otherwise the first peak goes to the
 lowest enabled echo and the other echo stays unplaced. Without a candidate or
-without an enabled echo nothing is placed.
+without an enabled echo nothing is placed. The position reported in the
+tracking record is ``p`` itself. The clamps below move only the window and the
+span.
 
 Window tracker and steer loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,8 +202,11 @@ All groups start together at the placement frame. A group is complete after
 ``A`` frames. Its record is then queued and the group takes no new frames until
 the record has been sent. It starts again, from zero, with the first span after
 that. A record therefore always holds exactly ``A`` consecutive frames, ending
-with the frame named in its header. With the stream free, a group misses at
-most one frame between two records.
+with the frame named in its header. The first record of every group ends with
+frame ``P + A - 1``, where ``P`` is the placement frame. When one channel alone
+uses a free stream, a group misses at most one frame between two records. When
+several channels read out in the same frames, the shared stream needs several
+frames for all of their records, and the groups served last miss more.
 
 Records
 -------
@@ -327,25 +335,31 @@ are ignored. Channel N's registers lie at ``0x100 + 0x20 * N``.
      - none
      - [11:0] signed tap, ``k`` = 0 to 63
 
-Reserved bits read as zero and are ignored on writes.
+Reserved bits read as zero and are ignored on writes, and range checks apply
+to the field alone (an ``ACCUM`` write of 0x2008 sets ``FRAMES`` to 8). ``CTRL``
+and the settings registers read back at any time. ``STATUS`` bits [2:1] are 0
+while the channel is stopped or searching. Offset 0x1C of each channel block,
+0x008 to 0x0FF and 0x180 to 0x7FF are outside the map, and all of 0x800 to
+0xFFF is template space. Taps are taken from ``wdata[11:0]``.
 
 Responses
 ~~~~~~~~~
 
-A write is answered OKAY and takes effect, or is answered SLVERR and changes
-nothing:
+A write is answered OKAY and takes effect, or is answered with an error and
+changes nothing. The rules are applied in the order of this table, so the first
+row that matches gives the answer:
 
 .. list-table::
    :header-rows: 1
 
    * - Request
      - Answer
+   * - Any access outside the map
+     - DECERR (reads return 0)
    * - Write with ``wstrb`` other than 0xF
      - SLVERR
    * - Write to a read-only register, or read of a template address
      - SLVERR (reads return 0)
-   * - Any access outside the map
-     - DECERR (reads return 0)
    * - Write to ``CTRL`` that changes ``STOP`` while ``STOP`` and ``STOPPED`` differ
      - SLVERR
    * - Write to ``CTRL`` that leaves ``STOP`` unchanged
