@@ -1,0 +1,80 @@
+{
+  "top": "dcr_channel",
+  "files": [
+    "rtl/dcr_channel_pkg.sv",
+    "rtl/dcr_clock_gate.sv",
+    "rtl/dcr_sync.sv",
+    "rtl/dcr_reset_sync.sv",
+    "rtl/dcr_sram_256x32.sv",
+    "rtl/dcr_frame_counter.sv",
+    "rtl/dcr_sample_delay.sv",
+    "rtl/dcr_template_store.sv",
+    "rtl/dcr_window_tracker.sv",
+    "rtl/dcr_loop_filter.sv",
+    "rtl/dcr_span_accumulator.sv",
+    "rtl/dcr_decimator.sv",
+    "rtl/dcr_result_formatter.sv",
+    "rtl/dcr_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ch_clk",
+      "period_ns": 7.499,
+      "target_ns": 7.499
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "pitcairn_dcr_tb",
+    "files": [
+      "rtl/dcr_sram_256x16.sv",
+      "rtl/dcr_async_fifo.sv",
+      "rtl/dcr_template_bridge.sv",
+      "rtl/dcr_stop_controller.sv",
+      "rtl/dcr_channel_slice.sv",
+      "rtl/dcr_coarse_search.sv",
+      "rtl/dcr_register_file.sv",
+      "rtl/dcr_skid_buffer.sv",
+      "rtl/dcr_stream_arbiter.sv",
+      "rtl/pitcairn_dcr.sv",
+      "tb/dcr_tb_clock.sv",
+      "tb/dcr_tb_axil_master.sv",
+      "tb/dcr_tb_stream_monitor.sv",
+      "tb/pitcairn_dcr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_ch0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dcr_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/dcr_channel/config.mk",
+    "sdc": [
+      "constraints/dcr_channel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
