@@ -120,8 +120,9 @@ since the dither offset is a channel setting.
 Window tracker
 ~~~~~~~~~~~~~~
 
-Each tracker holds its 64 taps in flip-flops behind a clock gate that opens
-only for a write to that echo. The template length T stays at 64. The early and
+Each tracker holds its 64 taps in flip-flops. Every tap has its own clock gate,
+which opens only for a write to that tap, so the store needs no hold
+multiplexers. The template length T stays at 64. The early and
 late halves of the pass must each be one 16-cycle half-period of the dither for
 a centred symmetric pulse to give zero error, and 64 is the only length from 32
 to 96 for which that holds.
@@ -178,9 +179,16 @@ Pair ``S + i`` of the span reads word ``i`` of both macros on port A, and port
 B writes the sum back two cycles later. Read data goes straight into flip-flops,
 since the macro's read access leaves only about 2 ns of the cycle.
 
-A group's state is whether it is fresh (its next span stores instead of adding),
-how many frames it holds, and whether it is complete. A complete group is
-skipped by the span until its record is sent. The readout reads a complete group
+Only two bits of each group's state are in flip-flops: fresh (its next span
+stores instead of adding) and complete (it is skipped by the span until its
+record is sent). The frame count rides in the spare bits [31:24] of the
+group's second word, 8 bits in the even macro and 5 in the odd one, and is
+rewritten as 1 or as the count plus one with that word. The first word's spare
+bits hold the frame number for the header. The fresh bit keeps the random
+contents of the spare bits from being read before the group's first storing
+frame has written them. Moving the counts out of flip-flops took the partition
+from 5,027 to 3,911 flip-flops, under the 4,800 that 8 scan chains of 600
+allow. The readout reads a complete group
 on port A in cycles outside the echo's span, 16 bins in order, and the result
 formatter sends the bin record. Because the first span after placement or after
 a readout stores, no clear pass is needed, and a stop or reset leaves no stale

@@ -95,14 +95,16 @@ module dcr_channel (
     end
   end
 
-  // Delay line for both trackers
+  // Delay line for both trackers and both spans
   logic [23:0] delayed_pair;
+  logic [23:0] span_pair;
 
   dcr_sample_delay u_delay (
     .clk          (ch_clk),
     .current_pair (sample),
     .dither       (set_dither),
-    .delayed_pair (delayed_pair)
+    .delayed_pair (delayed_pair),
+    .write_pair   (span_pair)
   );
 
   // Trackers and loop filters
@@ -220,7 +222,7 @@ module dcr_channel (
     .frame_number    (frame_number),
     .running         (running),
     .stop_req        (stop_req),
-    .current_pair    (sample),
+    .write_pair      (span_pair),
     .accum_frames    (set_accum),
     .place_valid     (place_valid_q),
     .place_enable    (place_enable_q[0]),
@@ -245,7 +247,7 @@ module dcr_channel (
     .frame_number    (frame_number),
     .running         (running),
     .stop_req        (stop_req),
-    .current_pair    (sample),
+    .write_pair      (span_pair),
     .accum_frames    (set_accum),
     .place_valid     (place_valid_q),
     .place_enable    (place_enable_q[1]),

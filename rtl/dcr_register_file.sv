@@ -316,10 +316,12 @@ module dcr_register_file (
   assign template_data = write_data[11:0];
 
   // Channel settings
-  // Each channel's settings sit behind their own gate, which opens only in
-  // the cycle of an accepted settings write.
+  // Each channel's settings sit behind their own gate, which opens in the
+  // cycle of an accepted settings write. The gate is also open during reset, so
+  // that the registers see a clock edge while the reset is held even where the
+  // reset itself never falls (a simulation that starts in reset).
   for (genvar channel = 0; channel < 4; channel++) begin : g_settings
-    assign settings_enable[channel] = (state == WRITE_EXECUTE) & settings_accept & (write_channel == channel);
+    assign settings_enable[channel] = ((state == WRITE_EXECUTE) & settings_accept & (write_channel == channel)) | ~rst_n;
 
     dcr_clock_gate u_settings_gate (
       .clk         (clk),

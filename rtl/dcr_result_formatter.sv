@@ -51,39 +51,34 @@ module dcr_result_formatter
   logic [3:0]    word_count;
   logic          word_load;
 
-  // Passes of the running frame
+  // Passes of the running frame. Every pass starts inside its frame, so the
+  // record taken early in the next frame names frame_number - 1.
   logic [1:0]  ran_current;
-  logic [15:0] pass_frame;
   logic        record_due;
   logic [1:0]  record_ran;
   logic [15:0] record_frame;
   logic        snapshot;
 
   assign snapshot = record_due && pair_index == 11'(RECORD_PAIR);
+  assign record_frame = frame_number - 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ran_current <= 2'b00;
-      pass_frame <= 16'd0;
       record_due <= 1'b0;
       record_ran <= 2'b00;
-      record_frame <= 16'd0;
     end else begin
       if (frame_start) begin
         ran_current <= pass_begin;
         if (ran_current != 2'b00) begin
           record_due <= 1'b1;
           record_ran <= ran_current;
-          record_frame <= pass_frame;
         end
       end else begin
         ran_current <= ran_current | pass_begin;
         if (snapshot) begin
           record_due <= 1'b0;
         end
-      end
-      if (pass_begin != 2'b00) begin
-        pass_frame <= frame_number;
       end
     end
   end

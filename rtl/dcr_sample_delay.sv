@@ -1,11 +1,12 @@
-// Delay line for the early half of both trackers' window passes
+// Delay line for the early half of the window passes and the span write-back
 module dcr_sample_delay
   import dcr_channel_pkg::*;
 (
   input  logic        clk,
   input  logic [23:0] current_pair,
   input  logic [2:0]  dither,
-  output logic [23:0] delayed_pair
+  output logic [23:0] delayed_pair,
+  output logic [23:0] write_pair
 );
 
   logic [23:0] line [1:DELAY_PAIRS];
@@ -30,5 +31,8 @@ module dcr_sample_delay
       default: delayed_pair = line[14];
     endcase
   end
+
+  // Pair at the span's write stage, three cycles behind its read request
+  assign write_pair = line[3];
 
 endmodule

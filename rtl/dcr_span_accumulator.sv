@@ -1,10 +1,12 @@
 // Span accumulator of one echo.
 // Pair S + i of the span reads word i of the even and odd bin memories on
 // port A, and port B writes the sum back two cycles later. Each group of 8
-// words (16 bins) keeps in flip-flops whether it is fresh, how many frames it
-// holds and whether it is complete. A fresh group stores instead of adding,
-// and a complete group is skipped until the formatter has sent its record.
-// Port A serves the readout in every cycle outside the span.
+// words (16 bins) keeps only a fresh and a complete bit in flip-flops. Its
+// frame count rides in the spare upper bits of word 1 and is incremented on
+// the write-back, and word 0 carries the frame number for the record header.
+// A fresh group stores instead of adding, and a complete group is skipped
+// until the formatter has sent its record. Port A serves the readout in
+// every cycle outside the span.
 module dcr_span_accumulator
   import dcr_channel_pkg::*;
 (
@@ -15,7 +17,7 @@ module dcr_span_accumulator
   input  logic [15:0] frame_number,
   input  logic        running,
   input  logic        stop_req,
-  input  logic [23:0] current_pair,
+  input  logic [23:0] write_pair,
   input  logic [12:0] accum_frames,
   input  logic        place_valid,
   input  logic        place_enable,
@@ -48,21 +50,14 @@ module dcr_span_accumulator
     end
   end
 
-  logic        span_valid;
-  logic        span_placed;
-  logic [10:0] span_start;
+  // The placement inputs hold their values until the next placement
+  logic span_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       span_valid <= 1'b0;
-      span_placed <= 1'b0;
-      span_start <= 11'd0;
     end else begin
       span_valid <= place_valid;
-      if (place_valid) begin
-        span_placed <= place_enable;
-        span_start <= span_clamped;
-      end
     end
   end
 
@@ -84,9 +79,9 @@ module dcr_span_accumulator
       active_start_zero <= 1'b0;
     end else begin
       if (span_valid) begin
-        next_placed <= span_placed;
-        next_start_less_one <= span_start - 11'd1;
-        next_start_zero <= span_start == 11'd0;
+        next_placed <= place_enable;
+        next_start_less_one <= span_clamped - 11'd1;
+        next_start_zero <= span_clamped == 11'd0;
       end
       if (frame_start) begin
         active_placed <= next_placed;
@@ -105,7 +100,6 @@ module dcr_span_accumulator
   logic        span_run;
   logic        span_now;
   logic [7:0]  span_word;
-  logic [15:0] span_frame;
 
   assign current_placed = frame_start ? next_placed : active_placed;
   assign current_start_less_one = frame_start ? next_start_less_one : active_start_less_one;
@@ -119,7 +113,6 @@ module dcr_span_accumulator
       start_match <= 1'b0;
       span_run <= 1'b0;
       span_word <= 8'd0;
-      span_frame <= 16'd0;
     end else begin
       start_match <= current_placed && !current_start_zero && pair_index == current_start_less_one;
       span_run <= span_now && span_word != 8'(SPAN_PAIRS - 1);
@@ -128,16 +121,12 @@ module dcr_span_accumulator
       end else begin
         span_word <= 8'd0;
       end
-      if (span_begin) begin
-        span_frame <= frame_number;
-      end
     end
   end
 
   // Read stage
-  logic        read_valid;
-  logic [7:0]  read_word;
-  logic [23:0] read_pair;
+  logic       read_valid;
+  logic [7:0] read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,90 +138,34 @@ module dcr_span_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (span_now) begin
-      read_pair <= current_pair;
-    end
-  end
-
   // Group state
-  logic        group_fresh [GROUP_COUNT];
-  logic        group_complete [GROUP_COUNT];
-  logic [12:0] group_count [GROUP_COUNT];
-  logic [4:0]  read_group;
-  logic        read_group_first;
+  logic       group_fresh [GROUP_COUNT];
+  logic       group_complete [GROUP_COUNT];
+  logic [4:0] read_group;
+  logic       read_group_first;
 
   assign read_group = read_word[7:3];
   assign read_group_first = read_word[2:0] == 3'd0;
 
   // Add stage: the decision taken at a group's first word holds for its 8 words
-  logic        add_valid;
-  logic        add_first;
-  logic        add_take;
-  logic        add_store;
-  logic [12:0] add_count;
-  logic [7:0]  add_word;
-  logic [23:0] add_pair;
+  logic       add_valid;
+  logic       add_take;
+  logic       add_store;
+  logic [7:0] add_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_valid <= 1'b0;
-      add_first <= 1'b0;
       add_take <= 1'b0;
       add_store <= 1'b0;
-      add_count <= 13'd0;
       add_word <= 8'd0;
     end else begin
       add_valid <= read_valid;
-      add_first <= read_valid && read_group_first;
       add_word <= read_word;
       if (read_valid && read_group_first) begin
         add_take <= !group_complete[read_group];
         add_store <= group_fresh[read_group];
-        add_count <= group_count[read_group];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      add_pair <= read_pair;
-    end
-  end
-
-  logic [4:0]  add_group;
-  logic [12:0] count_next;
-  logic        group_update;
-
-  assign add_group = add_word[7:3];
-  assign count_next = add_store ? 13'd1 : add_count + 13'd1;
-  assign group_update = add_valid && add_first && add_take;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int group = 0; group < GROUP_COUNT; group++) begin
-        group_fresh[group] <= 1'b1;
-        group_complete[group] <= 1'b0;
-        group_count[group] <= 13'd0;
-      end
-    end else begin
-      for (int group = 0; group < GROUP_COUNT; group++) begin
-        if (group_update && add_group == 5'(group)) begin
-          group_fresh[group] <= 1'b0;
-          group_complete[group] <= count_next == accum_frames;
-          group_count[group] <= count_next;
-        end
-        if (release_valid && release_group == 5'(group)) begin
-          group_fresh[group] <= 1'b1;
-          group_complete[group] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int group = 0; group < GROUP_COUNT; group++) begin
-      complete[group] = group_complete[group];
     end
   end
 
@@ -240,7 +173,6 @@ module dcr_span_accumulator
   logic        write_valid;
   logic        write_store;
   logic [7:0]  write_word;
-  logic [23:0] write_pair;
   logic [31:0] even_data;
   logic [31:0] odd_data;
 
@@ -256,12 +188,6 @@ module dcr_span_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (add_valid) begin
-      write_pair <= add_pair;
-    end
-  end
-
   // Read data goes straight into these registers, with no logic in front,
   // because the macro's read access leaves about 2 ns of the cycle.
   logic [31:0] even_read_data;
@@ -272,12 +198,69 @@ module dcr_span_accumulator
     odd_data <= odd_read_data;
   end
 
-  // Sums, with the frame number in the spare upper bits for the record header
+  // Frame count in the spare bits of word 1. A fresh group's spare bits are
+  // never read, since they are random until its first span has stored.
+  logic [4:0]  write_group;
+  logic        write_header;
+  logic        write_count;
+  logic [12:0] count_stored;
+  logic [12:0] count_next;
+
+  assign write_group = write_word[7:3];
+  assign write_header = write_word[2:0] == 3'd0;
+  assign write_count = write_word[2:0] == 3'd1;
+  assign count_stored = {odd_data[28:24], even_data[31:24]};
+  assign count_next = write_store ? 13'd1 : count_stored + 13'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int group = 0; group < GROUP_COUNT; group++) begin
+        group_fresh[group] <= 1'b1;
+        group_complete[group] <= 1'b0;
+      end
+    end else begin
+      for (int group = 0; group < GROUP_COUNT; group++) begin
+        if (write_valid && write_count && write_group == 5'(group)) begin
+          group_fresh[group] <= 1'b0;
+          group_complete[group] <= count_next == accum_frames;
+        end
+        if (release_valid && release_group == 5'(group)) begin
+          group_fresh[group] <= 1'b1;
+          group_complete[group] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < GROUP_COUNT; group++) begin
+      complete[group] = group_complete[group];
+    end
+  end
+
+  // Sums and spare bits. Word 0 takes the frame number straight from the
+  // frame counter. It is written three pairs after its read, by pair 1331 at
+  // the latest, so the counter still holds the frame of the span.
   logic [23:0] even_sum;
   logic [23:0] odd_sum;
+  logic [7:0]  even_spare;
+  logic [7:0]  odd_spare;
 
   assign even_sum = (write_store ? 24'd0 : even_data[23:0]) + {{12{write_pair[11]}}, write_pair[11:0]};
   assign odd_sum = (write_store ? 24'd0 : odd_data[23:0]) + {{12{write_pair[23]}}, write_pair[23:12]};
+
+  always_comb begin
+    if (write_header) begin
+      even_spare = frame_number[7:0];
+      odd_spare = frame_number[15:8];
+    end else if (write_count) begin
+      even_spare = count_next[7:0];
+      odd_spare = {3'd0, count_next[12:8]};
+    end else begin
+      even_spare = 8'd0;
+      odd_spare = 8'd0;
+    end
+  end
 
   // Memories
   logic       memory_read;
@@ -294,7 +277,7 @@ module dcr_span_accumulator
     .read_data     (even_read_data),
     .write_enable  (write_valid),
     .write_address (write_word),
-    .write_data    ({span_frame[7:0], even_sum})
+    .write_data    ({even_spare, even_sum})
   );
 
   dcr_sram_256x32 u_odd_sram (
@@ -304,7 +287,7 @@ module dcr_span_accumulator
     .read_data     (odd_read_data),
     .write_enable  (write_valid),
     .write_address (write_word),
-    .write_data    ({span_frame[15:8], odd_sum})
+    .write_data    ({odd_spare, odd_sum})
   );
 
   // Readout data

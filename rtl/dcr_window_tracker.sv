@@ -52,22 +52,17 @@ module dcr_window_tracker
     end
   end
 
+  // The placement inputs hold their values until the next placement
   logic        window_valid;
-  logic        window_placed;
-  logic [11:0] window_position;
   logic [10:0] window_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
-      window_placed <= 1'b0;
-      window_position <= 12'd0;
       window_start <= 11'd0;
     end else begin
       window_valid <= place_valid;
       if (place_valid) begin
-        window_placed <= place_enable;
-        window_position <= place_position;
         window_start <= window_clamped;
       end
     end
@@ -95,8 +90,8 @@ module dcr_window_tracker
       active_start_zero <= 1'b0;
     end else begin
       if (window_valid) begin
-        next_placed <= window_placed;
-        next_position <= window_position;
+        next_placed <= place_enable;
+        next_position <= place_position;
         next_start_less_one <= window_start + {8'd0, dither} - 11'd1;
         next_start_zero <= window_start == 11'd0 && dither == 3'd0;
       end
