@@ -1,0 +1,97 @@
+# Channel partition, functional mode (the shift mode sets sdc_mode and reads this file too)
+
+set shift [expr {[info exists sdc_mode] && $sdc_mode eq "shift"}]
+
+# Test controls
+# Sign-off holds scan_en and test_mode at their mode's value. The flow sets
+# TEST_CONTROLS=free so that repair also sees the paths that only shift uses.
+set test_controls held
+if {[info exists ::env(TEST_CONTROLS)]} { set test_controls $::env(TEST_CONTROLS) }
+
+# Clock
+# ch_clk is the top's gated channel clock, taken at the fast end of its
+# +/-100 ppm range. In shift it runs at the tester's 40 ns.
+set period [expr {$shift ? 40.0 : 7.499}]
+create_clock -name ch_clk -period $period [get_ports ch_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 0.25 [get_clocks ch_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ch_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Case analysis
+# scan_en and test_mode are static in each mode: 0 in normal operation,
+# 1 while the tester shifts.
+if {$test_controls ne "free"} {
+    set_case_analysis $shift [get_ports {scan_en test_mode}]
+}
+
+# In shift the top holds its reset synchronizer's output, and so rst_n,
+# inactive through test_mode.
+if {$shift} {
+    set_case_analysis 1 [get_ports rst_n]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports ch_clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input" {rst_n fe_* stop_req res_ready place_* tmpl_* set_* scan_* test_mode}]
+set_load 0.010 [all_outputs]
+
+# Port budgets count from the mean arrival of ch_clk at our own registers.
+# The top balances its channel-clock registers to that mean.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival ch_clk]
+
+set south_inputs [get_ports {fe_sample* fe_frame}]
+set south_outputs [get_ports {fe_phase*}]
+set north_inputs [get_ports {stop_req res_ready place_* tmpl_* set_* scan_in* scan_en test_mode}]
+set north_outputs [get_ports {stat_idle env_* res_valid res_last res_data* scan_out*}]
+
+if {$shift} {
+    # Shift: every port has the top's 8.0 ns (20%) plus 2.5 ns for the
+    # longest route at the top, from the west-edge scan pins to a partition.
+    set_input_delay {*}$outside -max 10.5 [concat $south_inputs $north_inputs]
+    set_output_delay {*}$outside -max 10.5 [concat $south_outputs $north_outputs]
+} else {
+    # Front-end, south edge
+    # The top gives these ports 3.0 ns in and 3.4 ns out at its own pins,
+    # which sit right below ours. Its port buffer and the 10 um wire between
+    # the pins take up to 0.2 ns more.
+    set_input_delay {*}$outside -max 3.2 $south_inputs
+    set_output_delay {*}$outside -max 3.6 $south_outputs
+
+    # Top logic, north edge
+    # Each path across the north edge is split about evenly: 4.0 ns outside
+    # leaves us 3.5 ns (47% of the period) before uncertainty. The scan and
+    # test pins come from the top's west-edge ports instead, whose 1.5 ns
+    # budget (20%) plus up to 2.5 ns of route fit the same 4.0 ns.
+    set_input_delay {*}$outside -max 4.0 $north_inputs
+    set_output_delay {*}$outside -max 4.0 $north_outputs
+
+    # Reset
+    # rst_n comes from the last stage of the top's synchronizer, placed at
+    # this pin and clocked within 0.3 ns of our mean arrival. Its clock to
+    # output, slow, plus that offset gives 1.0 ns, and the fast output can
+    # be as early as 0.2 ns before the mean. Recovery and removal are timed.
+    set_input_delay {*}$outside -max 1.0 [get_ports rst_n]
+    set_input_delay {*}$outside -min -0.2 [get_ports rst_n]
+}
+set_input_delay {*}$outside -min 0.0 [concat $south_inputs $north_inputs]
+set_output_delay {*}$outside -min 0.0 [concat $south_outputs $north_outputs]
+
+# Channel settings
+# The top accepts a settings write only while this partition is stopped
+# with its clock gate closed, so set_* are static whenever ch_clk runs and no
+# transition on them can reach a register (False path, Timing exception).
+# Sign-off still wants every asynchronous input bounded, so they keep the
+# top's bound of 15.0 ns, which counts from the input delay and so leaves the
+# partition 11.0 ns. There is no hold check.
+set settings [get_ports set_*]
+set_max_delay 15.0 -ignore_clock_latency -from $settings
+set_false_path -hold -from $settings

@@ -1,0 +1,103 @@
+# Top-level sign-off
+include = "signoff/pitcairn_dcr.limits.toml"
+design = "signoff/designs/pitcairn_dcr.json"
+
+[vars]
+channel_views = "build/dcr_channel"
+
+[files]
+synth = "build/pitcairn_dcr/1_synth.v"
+odb = "build/pitcairn_dcr/6_final.odb"
+gds = "build/pitcairn_dcr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pitcairn_dcr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pitcairn_dcr_shift.sdc"]
+
+# Channel partition, hardened once and placed four times
+[[macro]]
+name = "dcr_channel"
+lef = "$channel_views/dcr_channel.lef"
+gds = "build/dcr_channel/6_final.gds"
+lib = { slow = "$channel_views/dcr_channel_slow.lib", typical = "$channel_views/dcr_channel_typical.lib", fast = "$channel_views/dcr_channel_fast.lib" }
+model = [
+  "rtl/dcr_channel_pkg.sv",
+  "rtl/dcr_clock_gate.sv",
+  "rtl/dcr_sync.sv",
+  "rtl/dcr_reset_sync.sv",
+  "rtl/dcr_sram_256x32.sv",
+  "rtl/dcr_frame_counter.sv",
+  "rtl/dcr_sample_delay.sv",
+  "rtl/dcr_template_store.sv",
+  "rtl/dcr_window_tracker.sv",
+  "rtl/dcr_loop_filter.sv",
+  "rtl/dcr_span_accumulator.sv",
+  "rtl/dcr_decimator.sv",
+  "rtl/dcr_result_formatter.sv",
+  "rtl/dcr_channel.sv",
+]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The top's own scan flops and chains are inserted after synthesis; the RTL ties scan_out[47:32] low."
+
+# Chip reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "The raw chip reset enters only the ten reset synchronizers."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every synchronizer's output inactive, so the raw reset reaches no register in shift."
+
+# Channel crossings
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_slice*.u_env_fifo.write_gray",
+  "u_slice*.u_env_fifo.read_gray",
+  "u_slice*.u_result_fifo.write_gray",
+  "u_slice*.u_result_fifo.read_gray",
+  "u_slice*.u_place_fifo.write_gray",
+  "u_slice*.u_place_fifo.read_gray",
+]
+reason = "Gray pointers, one bit changes per step, each bit through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_slice*.u_env_fifo.storage*",
+  "u_slice*.u_result_fifo.storage*",
+  "u_slice*.u_place_fifo.storage*",
+]
+reason = "FIFO words are written before the write pointer moves and are read only once the synchronized pointer shows them."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slice*.u_template.request", "u_slice*.u_template.acknowledge"]
+reason = "Four-phase template handshake, request and acknowledge levels."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slice*.u_template.tap_hold"]
+reason = "The tap is held from the request until the acknowledge returns, and is taken only on the synchronized request."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.stop_request", "u_slice*.u_stop.stop_ack"]
+reason = "Four-phase stop request and acknowledge levels."
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.g_settings*.setting_*"]
+reason = "Channel settings are written only while the channel is stopped with its clock gate closed, so they never change while its partition is clocked."
