@@ -138,7 +138,8 @@ Stop and restart
 Writing ``CTRL.STOP`` = 1 stops a channel. The channel finishes its open window
 pass, its tracking record and a bin record in progress, its crossings drain,
 its clock gate closes and its partition is held in reset. ``STATUS.STOPPED``
-then reads 1. A stop finishes within 1,500 cycles of ``ch_clkN`` plus the time
+then reads 1. A frame in which the stop kept a window pass from starting sends
+no tracking record. A stop finishes within 1,500 cycles of ``ch_clkN`` plus the time
 that the stream is stalled. Writing ``CTRL.STOP`` = 0 restarts it: the gate
 opens, the reset is released after 4 cycles and ``STATUS.STOPPED`` reads 0
 within 40 cycles of ``cfg_clk`` after the write. The coarse search is armed

@@ -120,9 +120,12 @@ since the dither offset is a channel setting.
 Window tracker
 ~~~~~~~~~~~~~~
 
-Each tracker holds its 64 taps in flip-flops. Every tap has its own clock gate,
-which opens only for a write to that tap, so the store needs no hold
-multiplexers. The template length T stays at 64. The early and
+Each tracker holds its 64 taps in flip-flops behind one clock gate that opens
+only for a write to that echo, with a hold multiplexer on every tap. A gate per
+tap would save the 1,536 multiplexers, but it made the bench run four times
+slower (6.0 s against 1.4 s for the workload run), and the bench's runs must
+stay well under 40 s together because gate simulation and mutants repeat
+them. The template length T stays at 64. The early and
 late halves of the pass must each be one 16-cycle half-period of the dither for
 a centred symmetric pulse to give zero error, and 64 is the only length from 32
 to 96 for which that holds.
@@ -188,7 +191,11 @@ bits hold the frame number for the header. The fresh bit keeps the random
 contents of the spare bits from being read before the group's first storing
 frame has written them. Moving the counts out of flip-flops took the partition
 from 5,027 to 3,911 flip-flops, under the 4,800 that 8 scan chains of 600
-allow. The readout reads a complete group
+allow.
+
+The result formatter takes a frame's tracking record as soon as every placed
+echo has finished its pass and its loop filter has updated, so a stop written
+later in the frame still sends it. The readout reads a complete group
 on port A in cycles outside the echo's span, 16 bins in order, and the result
 formatter sends the bin record. Because the first span after placement or after
 a readout stores, no clear pass is needed, and a stop or reset leaves no stale
@@ -299,7 +306,7 @@ Register file and stream output
 
 The register file is the AXI4-Lite slave on ``cfg_clk``. The settings are
 accepted only while a channel is stopped, so they are static whenever its clock
-runs. That is the reason for their false path in the constraints. A template
+runs. That is the reason for their relaxed bound in the constraints. A template
 write waits for the ch half of the handshake to take the tap before it is
 answered.
 
@@ -436,3 +443,74 @@ so the farthest flops are 4.5 to 4.8 mm away. They are routed on Metal4 and
 Metal5 at double width and spacing, with ``sg13g2_buf_16`` repeaters, and their
 delay is estimated with those layers' resistance rather than the platform's
 default clock wire, which is about four times higher.
+
+Constraints
+-----------
+
+Each level has one constraint file for ``func`` and a short one for
+``shift`` that sources it with every clock at 40 ns and 20% of the period on
+every port. The flow reads the ``func`` file with ``scan_en`` and
+``test_mode`` left free, so that shift paths also get hold repair.
+
+Every path between ``ch_clkN`` and ``core_clk`` or ``cfg_clk`` keeps a bound,
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, because
+a hold check between asynchronous clocks has no defined pair of edges. The
+reference on false paths («False path», section "Timing exception") allows a
+false path only where no input sequence can carry a transition along it. The
+raw reset and the stop-held settings qualify, but sign-off requires a bound on
+every asynchronous path, so they keep one as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Bound (ns)
+     - Reason
+   * - Gray pointers of the envelope, result and placement FIFOs
+     - 5.0
+     - launch skew (at most 0.6 ns) plus the bound stays under one source
+       period, so two pointer steps never overlap
+   * - Template ``request`` and ``acknowledge``, ``stop_request``, ``stop_ack``
+     - 5.0
+     - handshake levels, the same rule
+   * - FIFO ``storage`` words into the reading domain
+     - 7.5 (core) or 7.499 (channel)
+     - one destination period; a word is stable before its pointer arrives
+   * - Held template tap ``tap_hold``
+     - 7.499
+     - held until the acknowledge returns
+   * - Raw ``rst_n`` into the ten synchronizers
+     - 7.5
+     - every domain sees the reset within one cycle
+   * - Settings ``setting_*`` to the partitions' ``set_*`` pins
+     - 15.0
+     - static whenever the partition's clock runs; a restart takes over 50 ns
+       before the gate opens
+
+The partition's port budgets follow from the top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Budget (ns)
+     - Derivation
+   * - ``fe_sample``, ``fe_frame``
+     - input 3.2
+     - the top's 3.0 plus 0.2 for the port buffer and the short wire to the
+       partition pin
+   * - ``fe_phase0``, ``fe_phase1``
+     - output 3.6
+     - the top's 3.4 plus the same 0.2
+   * - North-edge ports
+     - 4.0 in and out
+     - leaves the partition 3.5 ns, 47% of the period, on each side of a
+       boundary path
+   * - ``rst_n``
+     - input 1.0 (minimum -0.2)
+     - the synchronizer's last stage sits at the pin, clocked within 0.3 ns of
+       the partition's mean latency
+   * - Every port in ``shift``
+     - 10.5
+     - the top's 8.0 (20% of 40 ns) plus 2.5 for the longest route across the
+       top

@@ -110,6 +110,7 @@ module dcr_channel (
   // Trackers and loop filters
   logic [11:0]        position [2];
   logic [1:0]         pass_begin;
+  logic [1:0]         tracker_placed;
   logic [1:0]         pass_done;
   logic signed [29:0] difference [2];
   logic signed [28:0] early_sum [2];
@@ -138,6 +139,7 @@ module dcr_channel (
     .tap_data       (template_data_q),
     .position       (position[0]),
     .pass_begin     (pass_begin[0]),
+    .placed         (tracker_placed[0]),
     .pass_done      (pass_done[0]),
     .difference     (difference[0]),
     .early_sum      (early_sum[0]),
@@ -163,6 +165,7 @@ module dcr_channel (
     .tap_data       (template_data_q),
     .position       (position[1]),
     .pass_begin     (pass_begin[1]),
+    .placed         (tracker_placed[1]),
     .pass_done      (pass_done[1]),
     .difference     (difference[1]),
     .early_sum      (early_sum[1]),
@@ -291,6 +294,8 @@ module dcr_channel (
     .pair_index      (pair_index),
     .frame_number    (frame_number),
     .pass_begin      (pass_begin),
+    .placed          (tracker_placed),
+    .pipeline_busy   (|tracker_busy || |filter_busy),
     .position0       (position[0]),
     .position1       (position[1]),
     .phase0          (phase[0]),

@@ -1,6 +1,9 @@
 // Result formatter.
-// A tracking record is taken on pair 12 of the frame after the passes and
-// held until it is sent. A second one that arrives while it still waits is
+// A tracking record is taken as soon as every placed echo has finished its
+// pass of the frame and its loop filter has updated, and held until it is
+// sent. A pass that ends in the last pairs of a frame is taken on pair 12 of
+// the next frame instead. A frame in which a stop kept a pass from starting
+// has no record. A second one that arrives while it still waits is
 // dropped and counted. Bin records are read from the span memories by credit,
 // so a two-pair buffer can never overflow while res_ready is low. The
 // tracking record goes ahead of any bin record whose header is not yet out.
@@ -14,6 +17,8 @@ module dcr_result_formatter
   input  logic [10:0]        pair_index,
   input  logic [15:0]        frame_number,
   input  logic [1:0]         pass_begin,
+  input  logic [1:0]         placed,
+  input  logic               pipeline_busy,
   input  logic [11:0]        position0,
   input  logic [11:0]        position1,
   input  logic [9:0]         phase0,
@@ -51,32 +56,44 @@ module dcr_result_formatter
   logic [3:0]    word_count;
   logic          word_load;
 
-  // Passes of the running frame. Every pass starts inside its frame, so the
-  // record taken early in the next frame names frame_number - 1.
+  // Passes of the running frame. A record still due at the next frame start
+  // is taken early in that frame and names frame_number - 1.
   logic [1:0]  ran_current;
+  logic        taken_current;
   logic        record_due;
   logic [1:0]  record_ran;
-  logic [15:0] record_frame;
+  logic        late_snapshot;
+  logic        early_snapshot;
   logic        snapshot;
+  logic [1:0]  snapshot_ran;
+  logic [15:0] record_frame;
 
-  assign snapshot = record_due && pair_index == 11'(RECORD_PAIR);
-  assign record_frame = frame_number - 16'd1;
+  assign late_snapshot = record_due && pair_index == 11'(RECORD_PAIR);
+  assign early_snapshot = !frame_start && !record_due && !taken_current && ran_current != 2'b00 && ran_current == placed && !pipeline_busy;
+  assign snapshot = late_snapshot || early_snapshot;
+  assign snapshot_ran = early_snapshot ? ran_current : record_ran;
+  assign record_frame = early_snapshot ? frame_number : frame_number - 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ran_current <= 2'b00;
+      taken_current <= 1'b0;
       record_due <= 1'b0;
       record_ran <= 2'b00;
     end else begin
       if (frame_start) begin
         ran_current <= pass_begin;
-        if (ran_current != 2'b00) begin
+        taken_current <= 1'b0;
+        if (ran_current != 2'b00 && !taken_current && ran_current == placed) begin
           record_due <= 1'b1;
           record_ran <= ran_current;
         end
       end else begin
         ran_current <= ran_current | pass_begin;
-        if (snapshot) begin
+        if (early_snapshot) begin
+          taken_current <= 1'b1;
+        end
+        if (late_snapshot) begin
           record_due <= 1'b0;
         end
       end
@@ -125,16 +142,16 @@ module dcr_result_formatter
       end
       if (snapshot && track_free) begin
         track_pending <= 1'b1;
-        hold_ran <= record_ran;
+        hold_ran <= snapshot_ran;
         hold_frame <= record_frame;
         hold_phase0 <= phase0;
         hold_phase1 <= phase1;
-        hold_position0 <= record_ran[0] ? position0 : 12'd0;
-        hold_position1 <= record_ran[1] ? position1 : 12'd0;
-        hold_early0 <= record_ran[0] ? early0 : 29'sd0;
-        hold_early1 <= record_ran[1] ? early1 : 29'sd0;
-        hold_late0 <= record_ran[0] ? late0 : 29'sd0;
-        hold_late1 <= record_ran[1] ? late1 : 29'sd0;
+        hold_position0 <= snapshot_ran[0] ? position0 : 12'd0;
+        hold_position1 <= snapshot_ran[1] ? position1 : 12'd0;
+        hold_early0 <= snapshot_ran[0] ? early0 : 29'sd0;
+        hold_early1 <= snapshot_ran[1] ? early1 : 29'sd0;
+        hold_late0 <= snapshot_ran[0] ? late0 : 29'sd0;
+        hold_late1 <= snapshot_ran[1] ? late1 : 29'sd0;
       end
     end
   end
@@ -372,6 +389,6 @@ module dcr_result_formatter
   assign release_valid[1] = release_event && readout_echo;
   assign release_group = readout_group;
 
-  assign busy = record_due || track_pending || readout_active || res_valid || output_state != IDLE;
+  assign busy = record_due || early_snapshot || track_pending || readout_active || res_valid || output_state != IDLE;
 
 endmodule

@@ -12,26 +12,23 @@ module dcr_template_store
   output logic [11:0] tap_odd
 );
 
+  logic        store_clk;
   logic [11:0] taps [TEMPLATE_TAPS];
 
-  // One clock gate per tap, so the taps need no hold multiplexers. Taps have
-  // no reset and keep their values across a stop.
-  for (genvar tap = 0; tap < TEMPLATE_TAPS; tap++) begin : g_tap
-    logic        tap_clk;
-    logic [11:0] tap_value;
+  dcr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gated_clk   (store_clk)
+  );
 
-    dcr_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (write_enable && write_index == 6'(tap)),
-      .test_enable (test_mode),
-      .gated_clk   (tap_clk)
-    );
-
-    always_ff @(posedge tap_clk) begin
-      tap_value <= write_data;
+  // Taps have no reset and keep their values across a stop
+  always_ff @(posedge store_clk) begin
+    for (int tap = 0; tap < TEMPLATE_TAPS; tap++) begin
+      if (write_enable && write_index == 6'(tap)) begin
+        taps[tap] <= write_data;
+      end
     end
-
-    assign taps[tap] = tap_value;
   end
 
   assign tap_even = taps[{read_pair, 1'b0}];

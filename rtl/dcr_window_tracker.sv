@@ -25,6 +25,7 @@ module dcr_window_tracker
   input  logic [5:0]         tap_index,
   input  logic [11:0]        tap_data,
   output logic [11:0]        position,
+  output logic               placed,
   output logic               pass_begin,
   output logic               pass_done,
   output logic signed [29:0] difference,
@@ -105,6 +106,7 @@ module dcr_window_tracker
   end
 
   assign position = active_position;
+  assign placed = active_placed;
 
   // Pass control. The placement moves to the active set at the end of pair
   // 0, so pair 0 itself looks at the next set.

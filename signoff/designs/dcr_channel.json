@@ -53,7 +53,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=acceptance",
+      "+test=reset",
+      "+test=registers",
+      "+test=templates",
+      "+test=stalls",
+      "+test=tracking",
+      "+test=restarts"
     ],
     "instance": "dut.u_ch0"
   },

@@ -78,7 +78,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=acceptance",
+      "+test=reset",
+      "+test=registers",
+      "+test=templates",
+      "+test=stalls",
+      "+test=tracking",
+      "+test=restarts"
     ]
   },
   "spec": "doc/interface.rst",

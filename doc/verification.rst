@@ -1,0 +1,196 @@
+Pitcairn-DCR verification
+=========================
+
+The top-level testbench ``pitcairn_dcr_tb`` drives ``pitcairn_dcr`` through
+its ports only and checks every result against the reference model
+(``model/dcr_model.py``). The model never runs inside the simulation. Instead
+``tests/make_cases.py`` runs it ahead of time on the same stimulus and writes
+what each channel must send into a case file, one per run, which the testbench
+reads with ``$readmemh``. Both sides compute the stimulus from one formula, so
+the comparison stays bit-exact although the channel clocks drift against each
+other and against ``core_clk``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/pitcairn_dcr_tb.sv``
+     - Clocks, reset, front-end stimulus, schedule of register accesses, record and phase checks
+   * - ``tb/dcr_tb_axil_master.sv``
+     - AXI4-Lite master with first-come locking, response back-pressure and reset checks
+   * - ``tb/dcr_tb_stream_monitor.sv``
+     - AXI4-Stream protocol checks and record assembly
+   * - ``tb/dcr_tb_clock.sv``
+     - One channel clock with its own period and start phase
+   * - ``tests/make_cases.py``
+     - Case generator, writes ``tests/cases/*.hex``
+   * - ``tests/x_after_reset_tb.sv``
+     - Four-state check of the control outputs after reset (Icarus)
+
+``core_clk`` comes from ``+period_ns`` and ``cfg_clk`` is derived from it in
+the same process, so both domains see one edge. The channel clocks run at the
+core period plus -1, 0, +1 and 0 ps (about 133 ppm), each from its own random
+phase. The testbench changes every input and samples every output on falling
+edges, away from all capture edges, and handshakes are judged on the rising
+edge of their own clock.
+
+Stimulus
+--------
+
+Channel ``c`` sees front-end frames ``g`` = 0, 1, 2 and so on from time zero,
+with ``feN_frame`` every 1,336 pairs from a per-channel pair offset. Sample
+``n`` of frame ``g`` is::
+
+    h     = lowbias32(seed XOR (c << 30 | (g mod 2^18) << 12 | n))
+    noise = (h[31:20] as a signed 12-bit value) >> s[c]     (0 when s[c] >= 12)
+    x     = sat12(noise + sum over pulses i of (a_i * shape_i[n - p_i + 32]) >> 10)
+
+where ``lowbias32(x)`` is ``x ^= x >> 16; x *= 0x7feb352d; x ^= x >> 15;
+x *= 0x846ca68b; x ^= x >> 16`` on 32 bits, all shifts of signed values are
+arithmetic, and a pulse counts only for ``0 <= n - p_i + 32 < 64`` and for the
+frames it is listed for. A pulse whose 64-entry shape is symmetric about entry
+31.5 is symmetric about the point between samples ``p_i - 1`` and ``p_i``. Two
+shapes are used: a Gaussian with a 1/e half-width of 6 samples, and a flat top
+40 samples wide, which clips to full scale with a large amplitude.
+
+Checks
+------
+
+A channel run starts with a write of ``CTRL.STOP`` = 0 and ends with the next
+stop or chip reset. The schedule restarts a channel at least 200 pairs before
+a marker, so its first full frame is known, and the testbench fails if a
+restart slips. Restarts meant to land close to the marker carry the model's
+results for both possible first frames, and the first tracking record decides
+between them. The second candidate is accepted only when the marker came less
+than 90 pairs after the run write, which is more than the 40 ``cfg_clk``
+cycles that a restart may take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Rule
+   * - Tracking records
+     - Words 0 to 6 equal the model's record of that frame number, in order. Word 7 is at least the number of frames missing so far and never more than the frames missing by the time of the next record. Frames may be missing only within three frames after a stalled ``m_axis_tready``, and never in runs with a free stream.
+   * - Stop
+     - Every frame whose last window pass ended 50 cycles or more before the stop write has its record. No record comes for a frame whose last pass starts more than 100 cycles after the stop write. ``STATUS.STOPPED`` reads 1 within 1,500 channel cycles plus the stalled cycles, and both phase commands are then 512.
+   * - Phase ports
+     - After the last pair of a window pass (pair ``W + d + 31``) is taken, ``feN_phaseE`` takes the model's value within 11 cycles and does not change otherwise. Before placement, after a restart and after any reset it is 512.
+   * - Bin records
+     - The 16 bins equal the sums of the stimulus over samples ``2S + 16g`` onwards of frames ``F - A + 1`` to ``F``. A group's first record ends with frame ``P + A - 1``, where ``P`` is the placement frame, and later ones never overlap. With a free stream a group misses at most one frame between records. A lower echo and group that completed earlier in the same frame goes first.
+   * - Stream
+     - Records are 8 or 17 words with ``tlast`` on the last one, the header type is 0 or 1, and data holds while ``tready`` is low. ``tvalid`` is low during reset.
+   * - Registers
+     - Reset values, reserved bits, every SLVERR and DECERR row of the interface, and a write presented with a read is answered first.
+   * - Chip reset
+     - No AXI4-Lite channel completes a handshake and no response or stream word is valid while ``rst_n`` is low or at the first edge after it rises. A write and a read held across the reset are answered after it (SLVERR and ``ID``), registers read their reset values, and ``STOPPED`` reads 0 within 60 ``cfg_clk`` cycles.
+
+The steer latency is counted in ``ch_clkN`` edges from the edge that takes the
+last pair of the pass into the input register to the edge after which
+``feN_phaseE`` shows the new value. The plan's pipeline gives 10.
+
+Runs
+----
+
+Each run ends with ``BENCH PASS`` only if nothing failed, prints ``FIGURE
+cycles`` and stays under 40,000 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``workload``
+     - Templates for both echoes of every channel, then all four channels tracking two echoes with A = 4 for 13 frames and a free stream
+     - Every record and phase change; prints ``FIGURE samples_per_cycle`` (frames covered by tracking records times 2,672, over the cycles of those frames, summed over channels) and ``FIGURE steer_latency_cycles`` (worst measured)
+   * - ``acceptance``
+     - Every channel stopped and restarted at least five times at random pairs while the others run, runs of 2 to 6 frames with random settings, idle restarts while other channels load templates
+     - Running channels bit-exact, restarted channels from their first full frame, stop rules
+   * - ``reset``
+     - Minimum-length chip resets (60 ns) cut into a template write and into a stop write in each of 12 cfg cycles, once at a random time and once five cycles into a bin record, then a last run compared with the model
+     - Chip reset rules, stream restarts on a header, results after the last reset
+   * - ``registers``
+     - Register map, then a settings write 0 to 20 cycles after a run write, a settings write 0 to 20 cycles after a stop write, a stop 0 to 24 cycles into a restart and a restart 0 to 30 cycles into a stop
+     - Answers and read-back; refused answers come first and accepted ones after, never the other way
+   * - ``templates``
+     - A template write to an enabled echo before and after placement, loads to the disabled echo of a running channel, and writes right after a restart
+     - SLVERR and unchanged correlations, new taps used after the next restart, SLVERR until ``STOPPED`` reads 0 and OKAY after
+   * - ``stalls``
+     - All four channels in step, so their readouts fall in the same frame, then a 4,008-cycle stall, a 400-cycle stall and 59% random ``tready``, with a stop during the long stall
+     - Every record by frame number, drops counted, none while the stream is free
+   * - ``tracking``
+     - A centred symmetric pulse without noise, then moved one sample each way; echoes in bins 1, 15, 151 and 166; a full-scale negative burst; a flat-topped peak; two equal peaks with both echoes and with one; one echo over noise below the threshold; no echo at all
+     - Zero error and a constant 512 for the centred pulse, the sign of ``late - early`` for the moved ones, placement through the records and ``STATUS``
+   * - ``restarts``
+     - Twenty restarts whose marker comes 12 to 230 pairs after the run write starts. The release follows the write's response by about 8 cycles, so the marker falls from just before the release to about 200 cycles after it
+     - Results from the first full frame, and which marker that was
+
+Case files
+----------
+
+A case file holds 32-bit words, written by ``tests/make_cases.py`` eight to a
+line after a comment line. Offsets are word addresses in the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - 0x44435243
+   * - 1 to 5
+     - Run kind, noise seed, last core cycle (0 for as long as the schedule takes), flags (bit 0 free stream, bit 1 figures), ``tready`` duty in 1/256
+   * - 6, 7
+     - Offset and count of stall windows (start cycle, length)
+   * - 8 to 23
+     - Per channel: period offset in ps, start phase in ps, pair offset of front-end frame 0, noise shift ``s``
+   * - 24
+     - Offset of the two pulse shapes (64 words each)
+   * - 25, 26
+     - Offset and count of template sets (64 taps each)
+   * - 27, 28
+     - Offset and count of pulses (channel, first frame, end frame, ``p``, ``a``, shape)
+   * - 29, 30
+     - Offset and count of events (8 words each)
+   * - 31, 32
+     - Offset and count of channel runs (16 words each)
+   * - 33, 34
+     - Total words, core cycle from which the duty applies
+
+An event is kind, owner (channel, or 15 for the global sequence), front-end
+frame and first and last pair at which it may start, and three arguments. Each
+owner's events run in file order. A channel run is the channel, the first full
+frame and the alternative one (or 0xFFFFFFFF), the number of frames ``K``, the
+five settings words (``ECHO``, ``GAIN``, ``ACCUM``, ``SEARCH``,
+``SEARCH_THRESHOLD``), the offsets of the expected words for each first frame,
+and flags (bit 0 checks the sign of ``late - early`` of echo 0, bits 2:1 give
+zero, positive or negative). The expected words are ``K`` tracking records of
+8 words, with 0xFFFFFFFF in word 0 of a frame that sends none and 0 in word 7.
+
+The cases are made again with ``python3 tests/make_cases.py`` (or with the
+names of some runs), and are committed with the generator.
+
+Four-state check
+----------------
+
+``tests/x_after_reset_tb.sv`` runs the design in Icarus with the PDK's cell and
+SRAM models, gives it a minimum-length reset and checks for three thousand core
+cycles that no ready, valid, last, phase or scan output is unknown, with
+response data known whenever it is valid. It fails through ``$fatal``::
+
+    iverilog -g2012 -o build/x_after_reset.vvp -s x_after_reset_tb tests/x_after_reset_tb.sv rtl/dcr_channel_pkg.sv $(filter-out rtl/dcr_channel_pkg.sv,$(wildcard rtl/*.sv)) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v && vvp -n build/x_after_reset.vvp
+
+What is not checked
+-------------------
+
+The testbench sees the stream only after the arbiter, so the rule that a
+tracking record goes ahead of a bin record that has not started is not checked
+directly. Bin records of a stopped run are checked for content and order but
+not for completeness. The drop count of the last record before a stop is not
+checked against later frames. A restart that slips past its pair window fails
+the run rather than being moved.
