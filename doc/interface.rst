@@ -147,6 +147,13 @@ again by the write, and the channel starts over from its next full frame, with
 its trackers unplaced, its phase commands at 512 and its bins empty. Templates
 survive a stop. Other channels never pause.
 
+Templates have no reset. They keep their taps through a stop and through a chip
+reset, as long as the supply stays on, so firmware reloads them only after
+power-up. After a restart write, ``STOPPED`` reads 1 for at least 11 cycles of
+``ch_clkN`` (the request's synchronizer, the 4-cycle wait before the reset is
+released and the 5 cycles of its release), so a restart can never be seen as
+complete before the partition is out of reset.
+
 Coarse search
 ~~~~~~~~~~~~~
 

@@ -7,6 +7,10 @@ synth = "build/dcr_channel/1_synth.v"
 odb = "build/dcr_channel/6_final.odb"
 gds = "build/dcr_channel/6_final.gds"
 
+# The top's search memory, which the partition's bench runs inside the top
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dcr_channel_func.sdc"]

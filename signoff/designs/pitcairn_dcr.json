@@ -92,7 +92,8 @@
   "model": "model/dcr_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "dcr_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
