@@ -60,6 +60,18 @@ module dcr_channel (
     .running      (running)
   );
 
+  // The stop request comes from the north edge and reaches every unit, so it
+  // is registered at the pin like the other control inputs.
+  logic        stop_req_q;
+
+  always_ff @(posedge ch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_req_q <= 1'b0;
+    end else begin
+      stop_req_q <= stop_req;
+    end
+  end
+
   logic        place_valid_q;
   logic [1:0]  place_enable_q;
   logic [11:0] place_position0_q;
@@ -127,7 +139,7 @@ module dcr_channel (
     .frame_start    (frame_start),
     .pair_index     (pair_index),
     .running        (running),
-    .stop_req       (stop_req),
+    .stop_req       (stop_req_q),
     .current_pair   (sample),
     .delayed_pair   (delayed_pair),
     .dither         (set_dither),
@@ -153,7 +165,7 @@ module dcr_channel (
     .frame_start    (frame_start),
     .pair_index     (pair_index),
     .running        (running),
-    .stop_req       (stop_req),
+    .stop_req       (stop_req_q),
     .current_pair   (sample),
     .delayed_pair   (delayed_pair),
     .dither         (set_dither),
@@ -224,7 +236,7 @@ module dcr_channel (
     .pair_index      (pair_index),
     .frame_number    (frame_number),
     .running         (running),
-    .stop_req        (stop_req),
+    .stop_req        (stop_req_q),
     .write_pair      (span_pair),
     .accum_frames    (set_accum),
     .place_valid     (place_valid_q),
@@ -249,7 +261,7 @@ module dcr_channel (
     .pair_index      (pair_index),
     .frame_number    (frame_number),
     .running         (running),
-    .stop_req        (stop_req),
+    .stop_req        (stop_req_q),
     .write_pair      (span_pair),
     .accum_frames    (set_accum),
     .place_valid     (place_valid_q),
@@ -275,7 +287,7 @@ module dcr_channel (
     .rst_n        (rst_n),
     .pair_index   (pair_index),
     .running      (running),
-    .stop_req     (stop_req),
+    .stop_req     (stop_req_q),
     .current_pair (sample),
     .env_valid    (env_valid),
     .env_first    (env_first),
@@ -289,7 +301,7 @@ module dcr_channel (
   dcr_result_formatter u_formatter (
     .clk             (ch_clk),
     .rst_n           (rst_n),
-    .stop_req        (stop_req),
+    .stop_req        (stop_req_q),
     .frame_start     (frame_start),
     .pair_index      (pair_index),
     .frame_number    (frame_number),
@@ -332,7 +344,7 @@ module dcr_channel (
     if (!rst_n) begin
       stat_idle <= 1'b0;
     end else begin
-      stat_idle <= stop_req && !work_left;
+      stat_idle <= stop_req_q && !work_left;
     end
   end
 
