@@ -24,7 +24,7 @@ model:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
 
 cases:
-	$(PYTHON) tests/make_cases.py --out tests/cases
+	$(PYTHON) tests/make_cases.py
 
 bench:
 	$(SIGNOFF) run signoff/pitcairn_dcr.toml --only design,bench -j $(CORES) --out build/bench/signoff

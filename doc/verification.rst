@@ -78,10 +78,14 @@ cycles that a restart may take.
      - Words 0 to 6 equal the model's record of that frame number, in order. Word 7 is at least the number of frames missing so far and never more than the frames missing by the time of the next record. Frames may be missing only within three frames after a stalled ``m_axis_tready``, and never in runs with a free stream.
    * - Stop
      - Every frame whose last window pass ended 50 cycles or more before the stop write has its record. No record comes for a frame whose last pass starts more than 100 cycles after the stop write. ``STATUS.STOPPED`` reads 1 within 1,500 channel cycles plus the stalled cycles, and both phase commands are then 512.
+   * - Restart
+     - ``STATUS`` is polled back to back from the run write's response on. A read that returns ``STOPPED`` = 0 must complete its data handshake at least 11 channel cycles after the write's last address or data handshake, and one must do so within 41 ``cfg_clk`` cycles. Both ends of that interval are taken so that the measured time can only be longer than the real one.
    * - Phase ports
      - After the last pair of a window pass (pair ``W + d + 31``) is taken, ``feN_phaseE`` takes the model's value within 11 cycles and does not change otherwise. Before placement, after a restart and after any reset it is 512.
    * - Bin records
      - The 16 bins equal the sums of the stimulus over samples ``2S + 16g`` onwards of frames ``F - A + 1`` to ``F``. A group's first record ends with frame ``P + A - 1``, where ``P`` is the placement frame, and later ones never overlap. With a free stream a group misses at most one frame between records. A lower echo and group that completed earlier in the same frame goes first.
+   * - Bin progress
+     - Every group of every placed echo keeps sending while the stream is free. When one channel alone places echoes, the record ending with frame ``F`` (``P + A - 1`` for the first, the previous record's frame plus ``A + 1`` after that) must have arrived by pair 0 of frame ``F + 3``. When several channels place echoes, or in a run with stalls, the next record must end by ``A`` frames after the previous one's frame or its arrival, whichever is later, and arrive within 5 frames, counted only over frames without a stalled ``tready``. At a stop and at the end of a run without stalls, every group has sent at least ``(n + 1) / (A + 1) - 1`` records (rounded down), where ``n`` counts the frames from ``P`` to two frames before the stop or three before the end.
    * - Stream
      - Records are 8 or 17 words with ``tlast`` on the last one, the header type is 0 or 1, and data holds while ``tready`` is low. ``tvalid`` is low during reset.
    * - Registers
@@ -127,8 +131,14 @@ cycles`` and stays under 40,000 core cycles.
      - A centred symmetric pulse without noise, then moved one sample each way; echoes in bins 1, 15, 151 and 166; a full-scale negative burst; a flat-topped peak; two equal peaks with both echoes and with one; one echo over noise below the threshold; no echo at all
      - Zero error and a constant 512 for the centred pulse, the sign of ``late - early`` for the moved ones, placement through the records and ``STATUS``
    * - ``restarts``
-     - Twenty restarts whose marker comes 12 to 230 pairs after the run write starts. The release follows the write's response by about 8 cycles, so the marker falls from just before the release to about 200 cycles after it
+     - Twenty restarts whose marker comes 12 to 230 pairs after the run write starts. The release follows the write's response by about 8 cycles, so the marker falls from just before the release to about 200 cycles after it. Every channel takes five placements without a chip reset, more than the four words of its placement FIFO
      - Results from the first full frame, and which marker that was
+   * - ``search``
+     - Templates for both echoes of every channel, a chip reset, then runs without reloading them. Each channel has a strong peak and a weak one in bin 1, with ``N`` = 2, ``DITHER`` = 0 and the threshold at the weak peak's profile value, which has bit 5 set. A second run sets the threshold one higher
+     - Old correlations after the reset (echo 0 uses a template whose tap 0 is not zero), both echoes placed with echo 0's window at ``W`` = 0 in the first run, only the strong peak in the second
+   * - ``maxima``
+     - On every channel: a clipped flat top followed by a small peak with ``DISTANCE`` = 1, two clipped peaks of equal height with one echo, and peaks in bins 1 and 166 with ``DITHER`` = 0
+     - Placement through the records. The flat top resolves to its last bin, and the bin on its falling edge, which is above its right neighbour but below its left one, never becomes the second peak. The generator checks that the search without the left-neighbour rule would choose differently
 
 Case files
 ----------
@@ -173,7 +183,10 @@ zero, positive or negative). The expected words are ``K`` tracking records of
 8 words, with 0xFFFFFFFF in word 0 of a frame that sends none and 0 in word 7.
 
 The cases are made again with ``python3 tests/make_cases.py`` (or with the
-names of some runs), and are committed with the generator.
+names of some runs), and are committed with the generator. The generator
+computes the profile of the ``search`` and ``maxima`` runs from the stimulus,
+sets the thresholds from it, and stops if a case no longer decides what it is
+meant to.
 
 Four-state check
 ----------------
@@ -194,3 +207,41 @@ directly. Bin records of a stopped run are checked for content and order but
 not for completeness. The drop count of the last record before a stop is not
 checked against later frames. A restart that slips past its pair window fails
 the run rather than being moved.
+
+Two checks have not yet been seen to fail. The least restart time (``STOPPED``
+reads 1 for at least 11 channel cycles after a restart write) cannot fail with
+this AXI4-Lite master, whose first status read completes 14 channel cycles
+after the write, so a restart that is too short passes. The end-of-run count
+of bin records asks for nothing in runs of 10 frames or fewer after placement,
+which covers every run today. Bin-record progress is held by the per-frame
+progress check instead, which does fail on the mutants that stop bin records.
+
+Mutants that survive
+--------------------
+
+The sign-off mutation run catches 26 of 30 mutants over all modules and 16 of
+20 in control logic. The survivors and the reason that no short test reaches
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - Stop controller wait of ``GATE_OFF`` shortened
+     - ``STOPPED`` rises one channel cycle early during a stop, and the
+       interface gives only an upper bound for a stop.
+   * - Placement FIFO pointer bit 2 stuck at 0
+     - After the fourth placement the reader replays the four stored entries
+       back to back. The last one is the newest and lands mid-frame, so the
+       applied placement is still right.
+   * - Drop counter saturation constant
+     - The counter would need about 64,500 dropped records.
+   * - Envelope FIFO ``write_ready`` stuck at 1, envelope capture enable inverted
+     - The core takes every envelope word as it arrives, so the FIFO never
+       fills and never holds two words.
+   * - Pointer synchronizer stage and search edge detect not reset
+     - They keep clocking through the chip reset, which lasts at least 60 ns,
+       so they are cleared before the reset is released.
+   * - Search first-flag register not reset
+     - Its value is read only together with a register that is reset.

@@ -7,6 +7,12 @@ module pitcairn_dcr_tb;
   localparam int MAX_SEGMENTS = 256;
   localparam int ABORTED = 4;
 
+  // Bin record progress, in channel frames
+  localparam int BIN_LAG = 3;
+  localparam int BIN_LAG_SHARED = 5;
+  localparam int BIN_MARGIN = 1;
+  localparam int RESTART_MIN_EDGES = 11;
+
   // Case file header
   localparam int H_MAGIC = 0;
   localparam int H_KIND = 1;
@@ -177,6 +183,7 @@ module pitcairn_dcr_tb;
   assign ch_clk[3] = ch_clk3;
 
   int unsigned core_cycle = 0;
+  int unsigned frame_stall_mark [4][16];
   int unsigned cfg_cycle = 0;
   int unsigned stall_cycles = 0;
   int unsigned last_stall_cycle = 0;
@@ -347,6 +354,9 @@ module pitcairn_dcr_tb;
   int     seg_last_bin_key [MAX_SEGMENTS];
   int     seg_last_bin_completion [MAX_SEGMENTS];
   int     seg_last_count [MAX_SEGMENTS];
+  int     seg_bin_count [MAX_SEGMENTS][2][32];
+  int     seg_bin_arrival [MAX_SEGMENTS][2][32];
+  bit     seg_bin_late [MAX_SEGMENTS][2][32];
 
   function automatic int seg_base(input int segment);
     return word(H_SEG_OFF) + 16 * segment;
@@ -469,6 +479,11 @@ module pitcairn_dcr_tb;
       frame = int'(captured / FRAME_PAIRS);
       pair = int'(captured % FRAME_PAIRS);
       segment = current_segment[c];
+
+      if (pair == 0) begin
+        frame_stall_mark[c][frame % 16] = stall_cycles;
+        check_bin_progress(c, frame);
+      end
 
       // Window passes that end with the pair taken at this edge
       if (segment >= 0 && seg_choice[segment] >= 0 && channel_state[c] != S_IDLE && channel_state[c] != S_STOPPED) begin
@@ -711,6 +726,89 @@ module pitcairn_dcr_tb;
     if (code == 2 && difference >= 0) fail($sformatf("ch%0d frame %0d: late - early = %0d, expected < 0", channel, frame, difference));
   endtask
 
+  // Every group of a placed echo must keep sending. With one channel on a free stream the next record
+  // ends at most one frame late. Where the stream is shared or has stalled, a record only has to follow
+  // the previous one's departure within A frames, and arrive within a few frames of free stream.
+  int max_bin_lag = 0;
+
+  function automatic int bin_due(input int segment, input int echo, input int group, input int placement, input bit shared);
+    int last;
+    int after_arrival;
+    last = seg_bin_last[segment][echo][group];
+    if (last < 0) return placement + seg_accum(segment) - 1;
+    if (!shared) return last + seg_accum(segment) + 1;
+    after_arrival = seg_bin_arrival[segment][echo][group] + seg_accum(segment);
+    return (after_arrival > last + seg_accum(segment)) ? after_arrival : last + seg_accum(segment);
+  endfunction
+
+  // Channels whose current run places an echo, and so may read out bins
+  function automatic int placing_channels();
+    int count;
+    count = 0;
+    for (int c = 0; c < 4; c++) begin
+      if (current_segment[c] < 0 || channel_state[c] != S_RUNNING || seg_aborted[current_segment[c]]) continue;
+      if (seg_choice[current_segment[c]] < 0 || first_record_frame(current_segment[c], seg_choice[current_segment[c]]) >= 0) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_bin_progress(input int channel, input int frame);
+    bit shared;
+    int segment;
+    int candidate;
+    int placement;
+    int now_frame;
+    int due;
+    int lag;
+
+    segment = current_segment[channel];
+    if (segment < 0 || channel_state[channel] != S_RUNNING || seg_aborted[segment] || seg_choice[segment] < 0) return;
+    candidate = seg_choice[segment];
+    placement = first_record_frame(segment, candidate);
+    if (placement < 0) return;
+    now_frame = frame - seg_g0[segment];
+    shared = !run_flags[F_STRICT] || placing_channels() > 1;
+    lag = shared ? BIN_LAG_SHARED : BIN_LAG;
+    if (!run_flags[F_STRICT] && frame_stall_mark[channel][(frame - BIN_LAG_SHARED + 16) % 16] != stall_cycles) return;
+    for (int e = 0; e < 2; e++) begin
+      if (!echo_placed(segment, candidate, placement, e)) continue;
+      for (int g = 0; g < 32; g++) begin
+        if (seg_bin_late[segment][e][g]) continue;
+        due = bin_due(segment, e, g, placement, shared);
+        if (due + 1 >= seg_frames[segment] || now_frame < due + lag) continue;
+        fail($sformatf("ch%0d echo %0d group %0d: no bin record ending by frame %0d (%0d records so far), channel in frame %0d",
+                       channel, e, g, due, seg_bin_count[segment][e][g], now_frame));
+        seg_bin_late[segment][e][g] = 1;
+      end
+    end
+  endtask
+
+  // At the end of a run every group has sent what its frames allow, less a margin
+  task automatic check_bin_count(input int segment, input int last_done, input string what);
+    int candidate;
+    int placement;
+    int accum;
+    int frames;
+    int needed;
+
+    candidate = seg_choice[segment];
+    placement = first_record_frame(segment, candidate);
+    if (placement < 0 || !run_flags[F_STRICT]) return;
+    accum = seg_accum(segment);
+    frames = last_done - placement + 1;
+    needed = (frames + 1) / (accum + 1) - BIN_MARGIN;
+    if (needed <= 0) return;
+    for (int e = 0; e < 2; e++) begin
+      if (!echo_placed(segment, candidate, placement, e)) continue;
+      for (int g = 0; g < 32; g++) begin
+        if (seg_bin_count[segment][e][g] < needed) begin
+          fail($sformatf("ch%0d echo %0d group %0d: %0d bin records by %0s, at least %0d expected for frames %0d..%0d",
+                         seg_channel[segment], e, g, seg_bin_count[segment][e][g], what, needed, placement, last_done));
+        end
+      end
+    end
+  endtask
+
   task automatic check_bins(input int channel, input logic [31:0] words [17]);
     int segment;
     int candidate;
@@ -724,6 +822,7 @@ module pitcairn_dcr_tb;
     int key;
     int completion;
     int sum;
+    int lag;
     logic [31:0] expected;
 
     bin_records++;
@@ -775,6 +874,10 @@ module pitcairn_dcr_tb;
       end
     end
     seg_bin_last[segment][echo][group] = last_frame;
+    seg_bin_arrival[segment][echo][group] = channel_frame(channel) - seg_g0[segment];
+    seg_bin_count[segment][echo][group]++;
+    lag = int'(stim_now[channel] - longint'(seg_g0[segment] + last_frame + 1) * FRAME_PAIRS);
+    if (lag > max_bin_lag) max_bin_lag = lag;
 
     // A group that completed earlier in the same frame with a lower echo and group goes first
     key = echo * 32 + group;
@@ -957,6 +1060,7 @@ module pitcairn_dcr_tb;
         owed_end = last_end;
       end
     end
+    check_bin_count(segment, int'(seg_stop_stim[segment] / FRAME_PAIRS) - seg_g0[segment] - 2, "the stop");
     if (owed >= 0 && seg_next[segment] <= owed) begin
       fail($sformatf("ch%0d: stopped run sent %0s, but the passes of frame %0d ended at pair %0d and the stop came at pair %0d of frame %0d",
                      seg_channel[segment], (seg_next[segment] < 0) ? "no record" :
@@ -1004,13 +1108,46 @@ module pitcairn_dcr_tb;
     close_segment(current_segment[channel]);
     write_expect(channel_register(channel, R_CTRL), 32'h0, OKAY, $sformatf("ch%0d restart", channel));
     since = cfg_cycle;
+    restart_write_edge[channel] = write_handshake_edge[channel];
     open_segment(channel, segment);
     phase_reset_allowed[channel] = 0;
     restarts_done[channel]++;
   endtask
 
+  // STOPPED must read 1 for RESTART_MIN_EDGES channel cycles after the run write. The write's last
+  // handshake and the read's data handshake bound that interval from above, so a short one is an error.
+  int write_handshake_edge [4];
+  int read_handshake_edge [4];
+  int restart_write_edge [4];
+  int shortest_restart = 1 << 30;
+
+  always @(posedge cfg_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)) write_handshake_edge[c] = ch_edge[c];
+      if (s_axil_rvalid && s_axil_rready) read_handshake_edge[c] = ch_edge[c];
+    end
+  end
+
   task automatic confirm_restart(input int channel, input int since);
-    wait_stopped(channel, 0, 41, since, "restart");
+    logic [31:0] value;
+    int started;
+    int edges;
+    forever begin
+      read_status(channel, value, started);
+      if (!rst_n) return;
+      edges = read_handshake_edge[channel] - restart_write_edge[channel];
+      if (!value[0]) begin
+        if (edges < RESTART_MIN_EDGES) begin
+          fail($sformatf("ch%0d: STOPPED reads 0 within %0d channel cycles of the run write", channel, edges));
+        end
+        if (edges < shortest_restart) shortest_restart = edges;
+        break;
+      end
+      if (started - since > 41) begin
+        fail($sformatf("ch%0d: restart, STOPPED still 1 after %0d cfg cycles", channel, started - since));
+        break;
+      end
+    end
   endtask
 
   // Template writes right after a restart are refused until STOPPED reads 0
@@ -1491,6 +1628,7 @@ module pitcairn_dcr_tb;
         fail($sformatf("ch%0d: last tracking record for frame %0d, channel is in frame %0d", c, seg_next[segment] - 1, now_frame));
       end
       accum = seg_accum(segment);
+      check_bin_count(segment, now_frame - BIN_LAG, "the end of the run");
       if (run_flags[F_STRICT] && now_frame >= placement + 2 * accum + 4) begin
         for (int e = 0; e < 2; e++) begin
           if (!echo_placed(segment, candidate, placement, e)) continue;
@@ -1590,7 +1728,13 @@ module pitcairn_dcr_tb;
       seg_last_bin_key[s] = -1;
       seg_last_bin_completion[s] = 0;
       seg_last_count[s] = 0;
-      for (int e = 0; e < 2; e++) for (int g = 0; g < 32; g++) seg_bin_last[s][e][g] = -1;
+      for (int e = 0; e < 2; e++) begin
+        for (int g = 0; g < 32; g++) begin
+          seg_bin_last[s][e][g] = -1;
+          seg_bin_count[s][e][g] = 0;
+          seg_bin_late[s][e][g] = 0;
+        end
+      end
     end
 
     $display("INFO test %s: %0d events, %0d runs of a channel, %0d core cycles", test_name, word(H_EVENT_N), segment_count, end_cycle);
@@ -1623,6 +1767,8 @@ module pitcairn_dcr_tb;
       $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);
       $display("FIGURE steer_latency_cycles %0d", max_latency);
     end
+    $display("INFO latest bin record %0d pairs after its last frame, shortest restart %0d channel cycles",
+             max_bin_lag, shortest_restart);
     $display("FIGURE cycles %0d", core_cycle);
     if (total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", total_errors());

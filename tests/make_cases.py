@@ -16,6 +16,9 @@ from model.dcr_model import (  # noqa: E402
     FRAME_SAMPLES,
     ChannelModel,
     Settings,
+    envelope,
+    find_peaks,
+    profile_sum,
     with_channel,
 )
 
@@ -26,7 +29,7 @@ NO_RECORD = 0xFFFFFFFF
 HEADER_WORDS = 40
 
 # Run kinds
-WORKLOAD, ACCEPTANCE, RESET, REGISTERS, TEMPLATES, STALLS, TRACKING, RESTARTS = range(1, 9)
+WORKLOAD, ACCEPTANCE, RESET, REGISTERS, TEMPLATES, STALLS, TRACKING, RESTARTS, SEARCH, MAXIMA = range(1, 11)
 
 # Flags
 STRICT = 1
@@ -608,6 +611,121 @@ def templates():
     return case
 
 
+def search_profile(case, channel, segment):
+    """Profile of a run's first search, from the stimulus as the case stands."""
+    stimulus = Stimulus(case.seed, case.noise_shift, case.shapes, case.scene)
+    run = case.segments[segment]
+    frames = run["settings"][3] & 0x3F
+    return profile_sum([envelope(stimulus.frame(channel, run["g0"] + f)) for f in range(frames)])
+
+
+def search():
+    case = Case("search", SEARCH, 0x9009, STRICT)
+    generator = case.random
+    if case.templates[NOISY][0] == 0:
+        raise ValueError("search: echo 0 needs a template with a non-zero tap 0")
+
+    # Templates on every channel, then a chip reset that they must survive
+    for channel in range(4):
+        case.template(channel, 0, NOISY)
+        case.template(channel, 1, GAUSSIAN)
+    reset_time = 100 + 8 * 64 * TAP_WRITE + 600
+    frame, pair = case.position(0, reset_time)
+    case.event(EV_RESET_AT, GLOBAL, frame, pair, pair, 0, 2500)
+
+    # A weak peak in bin 1 whose two-frame profile is exactly the threshold, so it is placed, with the
+    # window at pair 0 and no dither. With the threshold one higher only the strong peak is placed.
+    for channel in range(4):
+        time = reset_time + 400
+        frame, pair = case.position(channel, time)
+        case.event(EV_STOP, channel, frame, pair, pair)
+        strong = 16 * generator.randrange(40, 150) + 8 + generator.randrange(-3, 4)
+        weak = [channel, 0, 1000, 24, 0, 0]
+        case.scene.append([channel, 0, 1000, strong, 1300, 0])
+        case.scene.append(weak)
+        settings = settings_words(echo_en=3, dither=0, err_shift=8, kp=16, ki=4, search_frames=2, distance=4)
+        time, at_threshold = case.cycle(channel, time + IDLE_STOP, settings, 5, busy=False)
+        time, above = case.cycle(channel, time, list(settings), 5, busy=False)
+
+        for amplitude in range(600, 1600, 3):
+            weak[4] = amplitude
+            profile = search_profile(case, channel, at_threshold)
+            value = profile[1]
+            if not value & 0x20 or find_peaks(profile, value, 4) != [strong // 16, 1]:
+                continue
+            profile = search_profile(case, channel, above)
+            if find_peaks(profile, profile[1] + 1, 4) == [strong // 16]:
+                break
+        else:
+            raise ValueError(f"search: no weak pulse fits on ch{channel}")
+        case.segments[at_threshold]["settings"][4] = value
+        case.segments[above]["settings"][4] = profile[1] + 1
+
+    case.end = max(case.core_time(s["channel"], s["g0"] + s["frames"] - 2, 0) for s in case.segments)
+    if case.end > 39500:
+        raise ValueError(f"search: {case.end} core cycles")
+    return case
+
+
+def peaks_without_left(profile, threshold, distance):
+    """The search with the left-neighbour rule left out, which a peak's falling edge must expose."""
+    last = len(profile) - 1
+    candidates = [b for b, value in enumerate(profile)
+                  if (b == last or value > profile[b + 1]) and value >= threshold]
+    if not candidates:
+        return []
+    first = max(candidates, key=lambda b: (profile[b], -b))
+    others = [b for b in candidates if b != first and abs(b - first) >= distance]
+    return [first] + ([max(others, key=lambda b: (profile[b], -b))] if others else [])
+
+
+def maxima():
+    case = Case("maxima", MAXIMA, 0xA00A, STRICT)
+    generator = case.random
+    load_span = 128 * TAP_WRITE
+    falling = []
+    for channel in range(4):
+        load_at = 100 + channel * load_span
+        frame, pair = case.position(channel, load_at)
+        case.template(channel, 0, GAUSSIAN if channel % 2 else NOISY, frame=frame, pair=pair)
+        case.template(channel, 1, NOISY if channel % 2 else GAUSSIAN, frame=frame, pair=pair)
+        time = load_at + load_span + 200
+        frame, pair = case.position(channel, time)
+        case.event(EV_STOP, channel, frame, pair, pair)
+        time += IDLE_STOP
+
+        # Clipped flat top, then a small peak a few bins later with a search distance of 1. The bin on the
+        # flat top's falling edge is above its right neighbour but below its left one, so it is no maximum.
+        top = 16 * generator.randrange(20, 80) + 14
+        scene = [(top, 30000, 1), (top + 16 * generator.randrange(4, 9), 500, 0)]
+        settings = settings_words(echo_en=3, dither=generator.randrange(0, 8), err_shift=9, kp=12, ki=2,
+                                  distance=1, threshold=60)
+        time, segment = case.cycle(channel, time, settings, 4, scene=scene, busy=False)
+        falling.append((channel, segment))
+
+        # Two clipped peaks of equal height with one echo: the lower bin wins
+        first = 16 * generator.randrange(20, 70) + 8
+        scene = [(first, 30000, 1), (first + 16 * generator.randrange(30, 80), 30000, 1)]
+        settings = settings_words(echo_en=1, dither=generator.randrange(0, 8), err_shift=8, kp=20, ki=3,
+                                  distance=20, threshold=100)
+        time, _ = case.cycle(channel, time, settings, 4, scene=scene, busy=False)
+
+        # Peaks in the first and the last bin, echo 0 with its window at pair 0
+        scene = [(24 + generator.randrange(-3, 4), 1400, 0), (16 * 166 + 8 + generator.randrange(-3, 4), 900, 0)]
+        settings = settings_words(echo_en=3, dither=0, err_shift=8, kp=20, ki=3, distance=20, threshold=100)
+        time, _ = case.cycle(channel, time, settings, 4, scene=scene, busy=False)
+
+    for channel, segment in falling:
+        profile = search_profile(case, channel, segment)
+        if find_peaks(profile, 60, 1) == peaks_without_left(profile, 60, 1):
+            raise ValueError(f"maxima: the falling edge on ch{channel} decides nothing")
+
+    case.end = max(case.core_time(s["channel"], s["g0"] + s["frames"] - 2, 0) for s in case.segments)
+    if case.end > 39500:
+        raise ValueError(f"maxima: {case.end} core cycles")
+    return case
+
+
 def registers():
     case = Case("registers", REGISTERS, 0x4004, STRICT)
     case.event(EV_REGISTERS, GLOBAL, 0, 100, 100)
@@ -667,6 +785,8 @@ RUNS = {
     "stalls": stalls,
     "tracking": tracking,
     "restarts": restarts,
+    "search": search,
+    "maxima": maxima,
 }
 
 

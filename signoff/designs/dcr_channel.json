@@ -60,7 +60,9 @@
       "+test=templates",
       "+test=stalls",
       "+test=tracking",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=search",
+      "+test=maxima"
     ],
     "instance": "dut.u_ch0"
   },

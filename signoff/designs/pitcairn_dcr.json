@@ -85,7 +85,9 @@
       "+test=templates",
       "+test=stalls",
       "+test=tracking",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=search",
+      "+test=maxima"
     ]
   },
   "spec": "doc/interface.rst",
