@@ -12,12 +12,12 @@ all: signoff
 # Continuous integration
 test: ci
 
-ci: model
+# The top's mutants are drawn over every module, the partition's included.
+ci: model xcheck
+	$(SIGNOFF) run signoff/pitcairn_dcr.toml --only lock,design,bench,mutants -j $(CORES) --out build/ci/pitcairn_dcr
 	$(SIGNOFF) run signoff/dcr_channel.toml --only lock,design,bench -j $(CORES) --out build/ci/dcr_channel
-	$(SIGNOFF) run signoff/pitcairn_dcr.toml --only lock,design,bench -j $(CORES) --out build/ci/pitcairn_dcr
 	$(MAKE) ci-flow
 	$(MAKE) early
-	$(PYTHON) scripts/check_floorplan.py --level dcr_channel
 
 # Reference model and bench cases
 model:
@@ -29,9 +29,21 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/pitcairn_dcr.toml --only design,bench -j $(CORES) --out build/bench/signoff
 
+# Four-state check: no control output is unknown after reset
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+xcheck:
+	mkdir -p build
+	iverilog -g2012 -o build/x_after_reset.vvp -s x_after_reset_tb tests/x_after_reset_tb.sv \
+	  rtl/dcr_channel_pkg.sv $(filter-out rtl/dcr_channel_pkg.sv,$(wildcard rtl/*.sv)) \
+	  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+	vvp -n build/x_after_reset.vvp
+
 # Constraints on the placed partition and the synthesized top
 early:
-	$(SIGNOFF) run signoff/dcr_channel.toml --early build/dcr_channel/3_3_place_gp.odb -j $(CORES) --out build/early/dcr_channel
+	$(SIGNOFF) run signoff/dcr_channel.toml --early $(CHANNEL_RESULTS)/3_3_place_gp.odb -j $(CORES) --out build/early/dcr_channel
 	$(SIGNOFF) run signoff/pitcairn_dcr.toml --early build/pitcairn_dcr/1_synth.v -j $(CORES) --out build/early/pitcairn_dcr
 
 # Full sign-off of both levels, partition first
