@@ -1,0 +1,298 @@
+#!/usr/bin/env python3
+"""Floorplan generator for dcr_channel and pitcairn_dcr.
+
+Writes macros.tcl, pins.tcl and blockages.tcl for one level into a build
+folder, where the flow's floorplan hooks source them.
+"""
+
+import argparse
+import pathlib
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+TRACK_X = 0.48
+TRACK_Y = 0.42
+
+SPAN_SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+SPAN_SRAM_SIZE = (702.83, 136.97)
+SEARCH_SRAM = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+SEARCH_SRAM_SIZE = (419.95, 136.97)
+
+
+def snap(value, pitch):
+    return round(round(value / pitch) * pitch, 3)
+
+
+def snap_down(value, pitch):
+    return round(int(value / pitch + 1e-6) * pitch, 3)
+
+
+def bits(name, width):
+    if width == 1:
+        return [name]
+    return [f"{name}[{index}]" for index in range(width)]
+
+
+def pin_row(names, start, pitch):
+    return [(name, round(start + index * pitch, 3)) for index, name in enumerate(names)]
+
+
+# Channel partition
+#
+# The outline is 1,000 x 1,700 um. The core keeps one row and ten sites
+# inside it, so the rows end clear of the pins.
+CHANNEL_DIE = (1000.0, 1700.0)
+CHANNEL_CORE = (4.8, 3.78, snap_down(1000.0 - 4.8, SITE_WIDTH),
+                3.78 + snap_down(1700.0 - 2 * 3.78, ROW_HEIGHT))
+
+# North part of the partition: two facing pairs of span SRAMs on the west
+# edge, one pair per echo. The lower macro of a pair is mirrored (MX), so its
+# pins on the bottom edge turn up and face the pins of the upper R0 macro
+# across a 70 um channel that holds the echo's read-modify-write pipeline.
+# The pairs stand back to back with a 12 um gap, the upper pair flush with
+# the core's north edge. Four macros and two channels take
+# 4 x 136.97 + 2 x 70 + 12 = 700 um, which leaves the south 990 um of the
+# core to the trackers, loop filters and decimator.
+PAIR_CHANNEL = 70.0
+PAIR_GAP = 12.0
+
+# The stack stands 40 um off the west edge. Metal2 to Metal4 are blocked over
+# the SRAMs, so nets from a channel to the logic south of the stack need a
+# way round on both sides; through the east column alone, global routing
+# took 48 of them straight across the macros.
+WEST_CORRIDOR = 40.0
+SRAM_HALO = 5.0
+
+# East column: 270 um wide, from the core's east edge, carrying the sample
+# bus north and holding the result formatter and the north-edge pins.
+EAST_COLUMN = 270.0
+
+CHANNEL_NORTH_PORTS = [
+    ("scan_en", 1), ("test_mode", 1), ("scan_in", 8), ("scan_out", 8),
+    ("set_echo_en", 2), ("set_dither", 3), ("set_err_shift", 4),
+    ("set_kp", 8), ("set_ki", 8), ("set_accum", 13),
+    ("tmpl_valid", 1), ("tmpl_echo", 1), ("tmpl_index", 6), ("tmpl_data", 12),
+    ("place_valid", 1), ("place_en", 2), ("place_pos0", 12), ("place_pos1", 12),
+    ("stop_req", 1), ("stat_idle", 1), ("ch_clk", 1), ("rst_n", 1),
+    ("env_valid", 1), ("env_first", 1), ("env_data", 11),
+    ("res_valid", 1), ("res_last", 1), ("res_data", 32), ("res_ready", 1),
+]
+CHANNEL_SOUTH_PORTS = [
+    ("fe_sample", 24), ("fe_frame", 1), ("fe_phase0", 10), ("fe_phase1", 10),
+]
+CHANNEL_NORTH_PITCH = 1.44
+CHANNEL_SOUTH_PITCH = 4.8
+CHANNEL_PIN_LAYER = "Metal4"
+
+
+def channel_macros():
+    core_x0, _, _, core_y1 = CHANNEL_CORE
+    x = core_x0 + WEST_CORRIDOR
+    height = SPAN_SRAM_SIZE[1]
+    upper_r0 = core_y1 - height
+    upper_mx = upper_r0 - PAIR_CHANNEL - height
+    lower_r0 = upper_mx - PAIR_GAP - height
+    lower_mx = lower_r0 - PAIR_CHANNEL - height
+    return [
+        ("u_span0/u_even_sram/u_macro", x, snap(lower_mx, 0.01), "MX"),
+        ("u_span0/u_odd_sram/u_macro", x, snap(lower_r0, 0.01), "R0"),
+        ("u_span1/u_even_sram/u_macro", x, snap(upper_mx, 0.01), "MX"),
+        ("u_span1/u_odd_sram/u_macro", x, snap(upper_r0, 0.01), "R0"),
+    ]
+
+
+def channel_pins():
+    width, height = CHANNEL_DIE
+    north = [name for port, count in CHANNEL_NORTH_PORTS for name in bits(port, count)]
+    south = [name for port, count in CHANNEL_SOUTH_PORTS for name in bits(port, count)]
+
+    column_x0 = CHANNEL_CORE[2] - EAST_COLUMN
+    span = (len(north) - 1) * CHANNEL_NORTH_PITCH
+    north_x0 = snap(column_x0 + (EAST_COLUMN - span) / 2, TRACK_X)
+
+    # The sample and phase pins sit mid-edge, under the trackers. The top
+    # places its feN pins at the same x.
+    span = (len(south) - 1) * CHANNEL_SOUTH_PITCH
+    south_x0 = snap((width - span) / 2, TRACK_X)
+
+    pins = [(name, x, height, "north") for name, x in pin_row(north, north_x0, CHANNEL_NORTH_PITCH)]
+    pins += [(name, x, 0.0, "south") for name, x in pin_row(south, south_x0, CHANNEL_SOUTH_PITCH)]
+    return pins
+
+
+def channel_blockages():
+    core_x0, core_y0, core_x1, core_y1 = CHANNEL_CORE
+    width, height = SPAN_SRAM_SIZE
+    hard, soft = [], []
+    macros = channel_macros()
+    for name, x, y, orient in macros:
+        hard.append((x - SRAM_HALO, y - SRAM_HALO, x + width + SRAM_HALO, y + height + SRAM_HALO))
+    # Gap between the back-to-back pairs
+    lower_r0 = macros[1][2]
+    upper_mx = macros[2][2]
+    x = macros[0][1]
+    hard.append((x - SRAM_HALO, lower_r0 + height, x + width + SRAM_HALO, upper_mx))
+    return hard, soft
+
+
+# Top
+#
+# The die is 4,180 x 2,090 um. The partitions stand in a row at y = 10 um,
+# x = 40 + 1,040 N um, so the channels between them are 40 um wide. The
+# strip from y = 1,740 um to the core's north edge holds each channel's
+# slice and coarse search above its partition, and the register file and
+# stream arbiter in the middle, under the AXI pins.
+TOP_DIE = (4180.0, 2090.0)
+# Rows start on a multiple of the row height, so the core starts at 7.56 um,
+# just under the partitions.
+TOP_CORE = (10.08, 2 * ROW_HEIGHT, snap_down(4180.0 - 10.0, SITE_WIDTH),
+            2 * ROW_HEIGHT + snap_down(2080.0 - 2 * ROW_HEIGHT, ROW_HEIGHT))
+PARTITION_X = [40.0 + 1040.0 * channel for channel in range(4)]
+PARTITION_Y = 10.0
+STRIP_Y0 = 1740.0
+SEARCH_HALO = 5.0
+
+TOP_CLOCK_PORTS = ["core_clk", "cfg_clk", "ch_clk0", "ch_clk1", "ch_clk2", "ch_clk3", "rst_n"]
+TOP_SCAN_PORTS = [("scan_en", 1), ("test_mode", 1), ("scan_in", 48), ("scan_out", 48)]
+TOP_NORTH_PORTS = [
+    ("s_axil_awaddr", 12), ("s_axil_awvalid", 1), ("s_axil_awready", 1),
+    ("s_axil_wdata", 32), ("s_axil_wstrb", 4), ("s_axil_wvalid", 1), ("s_axil_wready", 1),
+    ("s_axil_bresp", 2), ("s_axil_bvalid", 1), ("s_axil_bready", 1),
+    ("s_axil_araddr", 12), ("s_axil_arvalid", 1), ("s_axil_arready", 1),
+    ("s_axil_rdata", 32), ("s_axil_rresp", 2), ("s_axil_rvalid", 1), ("s_axil_rready", 1),
+    ("m_axis_tdata", 32), ("m_axis_tvalid", 1), ("m_axis_tlast", 1), ("m_axis_tready", 1),
+]
+TOP_CLOCK_PITCH = 10.08
+TOP_SCAN_PITCH = 2.52
+TOP_NORTH_PITCH = 2.4
+
+
+def top_macros():
+    _, _, _, core_y1 = TOP_CORE
+    macros = [(f"u_ch{channel}", PARTITION_X[channel], PARTITION_Y, "R0") for channel in range(4)]
+    # Search SRAMs R0 with their pins facing south into the strip, flush with
+    # the core's north edge. The outer pairs keep to the die's ends so that the
+    # middle stays free for the register file and stream arbiter.
+    width, height = SEARCH_SRAM_SIZE
+    y = snap(core_y1 - height, 0.01)
+    for channel in range(4):
+        if channel < 2:
+            x = PARTITION_X[channel]
+        else:
+            x = PARTITION_X[channel] + CHANNEL_DIE[0] - width
+        macros.append((f"u_search{channel}/u_sram/u_macro", snap(x, 0.01), y, "R0"))
+    return macros
+
+
+def top_pins():
+    width, height = TOP_DIE
+    pins = []
+
+    # Clocks and reset mid-west. The scan ports are further north, level with
+    # the strip, whose chains they serve: the 40 um west channel holds the
+    # clock trunks and can't take 98 scan routes as well.
+    y0 = snap(height / 2 - (len(TOP_CLOCK_PORTS) - 1) * TOP_CLOCK_PITCH / 2, TRACK_Y)
+    pins += [(name, 0.0, y, "west") for name, y in pin_row(TOP_CLOCK_PORTS, y0, TOP_CLOCK_PITCH)]
+    scan = [name for port, count in TOP_SCAN_PORTS for name in bits(port, count)]
+    y0 = snap(STRIP_Y0 + 20.0, TRACK_Y)
+    pins += [(name, 0.0, y, "west") for name, y in pin_row(scan, y0, TOP_SCAN_PITCH)]
+
+    # AXI4-Lite and AXI4-Stream mid-north
+    north = [name for port, count in TOP_NORTH_PORTS for name in bits(port, count)]
+    x0 = snap(width / 2 - (len(north) - 1) * TOP_NORTH_PITCH / 2, TRACK_X)
+    pins += [(name, x, height, "north") for name, x in pin_row(north, x0, TOP_NORTH_PITCH)]
+
+    # Front-end pins straight below the partitions' own, in channel order
+    for channel in range(4):
+        for name, x, _, side in channel_pins():
+            if side == "south":
+                pins.append((f"fe{channel}_{name[3:]}", round(PARTITION_X[channel] + x, 3), 0.0, "south"))
+    return pins
+
+
+def top_blockages():
+    core_x0, core_y0, core_x1, core_y1 = TOP_CORE
+    hard, soft = [], []
+    width, height = SEARCH_SRAM_SIZE
+    for name, x, y, _ in top_macros():
+        if name.startswith("u_search"):
+            hard.append((x - SEARCH_HALO, y - SEARCH_HALO, x + width + SEARCH_HALO, min(y + height + SEARCH_HALO, core_y1)))
+    # Only buffers below the strip: the west channel with the clock trunks,
+    # the channels between partitions, the east margin and the band above
+    # the partitions.
+    partition_top = PARTITION_Y + CHANNEL_DIE[1]
+    edges = [core_x0] + [x for channel in range(4) for x in (PARTITION_X[channel], PARTITION_X[channel] + CHANNEL_DIE[0])] + [core_x1]
+    for left, right in zip(edges[0::2], edges[1::2]):
+        soft.append((left, core_y0, right, STRIP_Y0))
+    for channel in range(4):
+        soft.append((PARTITION_X[channel], partition_top, PARTITION_X[channel] + CHANNEL_DIE[0], STRIP_Y0))
+    return hard, soft
+
+
+def write_macros(path, macros):
+    lines = []
+    for name, x, y, orient in macros:
+        lines.append(f"place_macro -macro_name {name} -location {{{x:.3f} {y:.3f}}} -orientation {orient} -exact")
+    lines.append("")
+    lines.append("foreach inst [[ord::get_db_block] getInsts] {")
+    lines.append("  if { [[$inst getMaster] isBlock] } {")
+    lines.append("    $inst setPlacementStatus FIRM")
+    lines.append("  }")
+    lines.append("}")
+    path.write_text("# Generated by flow/floorplan.py\n" + "\n".join(lines) + "\n")
+
+
+def write_pins(path, pins, layers):
+    lines = []
+    for name, x, y, side in pins:
+        layer = layers[side]
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+                     f"-force_to_die_boundary")
+    path.write_text("# Generated by flow/floorplan.py\n" + "\n".join(lines) + "\n")
+
+
+def write_blockages(path, hard, soft, core):
+    x_min, y_min, x_max, y_max = core
+    boxes = [[max(box[0], x_min), max(box[1], y_min), min(box[2], x_max), min(box[3], y_max)] for box in hard + soft]
+    lines = [
+        "proc blockage {x0 y0 x1 y1} {",
+        "  set block [ord::get_db_block]",
+        "  set dbu [$block getDbUnitsPerMicron]",
+        "  odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]",
+        "}",
+        "",
+        "# Keep-outs",
+    ]
+    for box in boxes[:len(hard)]:
+        lines.append("blockage " + " ".join(f"{value:.3f}" for value in box))
+    if soft:
+        lines.append("")
+        lines.append("# Buffers only")
+    for box in boxes[len(hard):]:
+        lines.append("[blockage " + " ".join(f"{value:.3f}" for value in box) + "] setSoft")
+    path.write_text("# Generated by flow/floorplan.py\n" + "\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("level", choices=["dcr_channel", "pitcairn_dcr"])
+    parser.add_argument("output", type=pathlib.Path)
+    args = parser.parse_args()
+    args.output.mkdir(parents=True, exist_ok=True)
+
+    if args.level == "dcr_channel":
+        macros, pins, (hard, soft) = channel_macros(), channel_pins(), channel_blockages()
+        core = CHANNEL_CORE
+        layers = {"north": CHANNEL_PIN_LAYER, "south": CHANNEL_PIN_LAYER}
+    else:
+        macros, pins, (hard, soft) = top_macros(), top_pins(), top_blockages()
+        core = TOP_CORE
+        layers = {"north": "Metal4", "south": "Metal4", "west": "Metal3"}
+
+    write_macros(args.output / "macros.tcl", macros)
+    write_pins(args.output / "pins.tcl", pins, layers)
+    write_blockages(args.output / "blockages.tcl", hard, soft, core)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,157 @@
+# Physical design: channel partition and top, through OpenROAD-flow-scripts
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+PYTHON ?= python3
+
+CHANNEL_BUILD ?= $(PROJECT_ROOT)/build/dcr_channel
+TOP_BUILD ?= $(PROJECT_ROOT)/build/pitcairn_dcr
+CHANNEL_SDC ?= $(PROJECT_ROOT)/constraints/dcr_channel_func.sdc
+TOP_SDC ?= $(PROJECT_ROOT)/constraints/pitcairn_dcr_func.sdc
+FLOW_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHANNEL_RESULTS = $(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/base
+TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/base
+
+# One ORFS make per level. The SDC path goes in twice: SDC_FILE is erased
+# after synthesis, and the clock tree hook reads it again.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  NUM_CORES=$(FLOW_CORES) \
+  OPENROAD_EXE=$(shell command -v openroad) \
+  YOSYS_EXE=$(shell command -v yosys) \
+  VERILOG_FILES="$(FLOW_RTL)"
+CHANNEL_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/dcr_channel/config.mk WORK_HOME=$(CHANNEL_BUILD) \
+  SDC_FILE=$(CHANNEL_SDC) FLOW_SDC_FILE=$(CHANNEL_SDC)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pitcairn_dcr/config.mk WORK_HOME=$(TOP_BUILD) \
+  SDC_FILE=$(TOP_SDC) FLOW_SDC_FILE=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_BUILD)
+
+.PHONY: channel-floorplan-tcl channel-synth channel-floorplan channel-global-place channel-place channel-abstract \
+  channel-cts channel-route channel-final channel-report channel-check \
+  top-floorplan-tcl top-synth top-floorplan top-place top-cts top-route top-final top-report top-check \
+  ci-flow flow-pictures
+
+# Channel partition
+
+channel-floorplan-tcl:
+	$(PYTHON) $(FLOW_DIR)/floorplan.py dcr_channel $(CHANNEL_BUILD)/floorplan
+
+channel-synth:
+	$(CHANNEL_ORFS) synth
+	ln -sfn $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_BUILD)/1_synth.v
+	ln -sfn $(CHANNEL_RESULTS)/1_synth.odb $(CHANNEL_BUILD)/1_synth.odb
+
+channel-floorplan: channel-synth channel-floorplan-tcl
+	$(CHANNEL_ORFS) floorplan
+	ln -sfn $(CHANNEL_RESULTS)/2_floorplan.odb $(CHANNEL_BUILD)/2_floorplan.odb
+
+channel-global-place: channel-floorplan
+	$(CHANNEL_ORFS) $(CHANNEL_RESULTS)/3_3_place_gp.odb
+
+channel-place: channel-floorplan
+	$(CHANNEL_ORFS) place
+	ln -sfn $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_BUILD)/3_place.odb
+	ln -sfn $(CHANNEL_RESULTS)/3_place.sdc $(CHANNEL_BUILD)/3_place.sdc
+
+# Views of the placed partition for the top, one corner a session
+CHANNEL_ABSTRACT_SOURCE ?= 3_place
+CHANNEL_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+CHANNEL_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+ABSTRACT = ABSTRACT_DB=$(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_SOURCE).odb ABSTRACT_SDC=$(CHANNEL_SDC) \
+  ABSTRACT_DIR=$(CHANNEL_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  SLOW_LIB_FILES="$(CHANNEL_SLOW_LIBS)" FAST_LIB_FILES="$(CHANNEL_FAST_LIBS)"
+
+channel-abstract: channel-place
+	$(ABSTRACT) ABSTRACT_CORNER=slow openroad -exit -no_init -threads $(FLOW_CORES) \
+	  -log $(CHANNEL_BUILD)/abstract_slow.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
+	$(ABSTRACT) ABSTRACT_CORNER=fast openroad -exit -no_init -threads $(FLOW_CORES) \
+	  -log $(CHANNEL_BUILD)/abstract_fast.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
+
+channel-cts: channel-place
+	$(CHANNEL_ORFS) cts
+	ln -sfn $(CHANNEL_RESULTS)/4_cts.odb $(CHANNEL_BUILD)/4_cts.odb
+
+channel-route: channel-cts
+	$(CHANNEL_ORFS) route
+	ln -sfn $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_BUILD)/5_route.odb
+
+channel-final: channel-route
+	$(CHANNEL_ORFS) finish
+	ln -sfn $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_BUILD)/6_final.odb
+	ln -sfn $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_BUILD)/6_final.gds
+
+channel-report:
+	REPORT_DB=$(CHANNEL_BUILD)/3_place.odb REPORT_SDC=$(CHANNEL_SDC) REPORT_DIR=$(CHANNEL_BUILD) TEST_CONTROLS=free \
+	  SLOW_LIB_FILES="$(CHANNEL_SLOW_LIBS)" FAST_LIB_FILES="$(CHANNEL_FAST_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FASTROUTE_TCL=$(FLOW_DIR)/scripts/fastroute.tcl \
+	  openroad -exit -no_init -threads $(FLOW_CORES) -log $(CHANNEL_BUILD)/3_place_report.log \
+	  $(FLOW_DIR)/scripts/report_place.tcl < /dev/null > /dev/null
+
+channel-check:
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py dcr_channel $(CHANNEL_BUILD)/3_place.odb
+
+# Top
+
+top-floorplan-tcl:
+	$(PYTHON) $(FLOW_DIR)/floorplan.py pitcairn_dcr $(TOP_BUILD)/floorplan
+
+top-synth: channel-abstract
+	$(TOP_ORFS) synth
+	ln -sfn $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
+	ln -sfn $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/1_synth.odb
+
+top-floorplan: top-synth top-floorplan-tcl
+	$(TOP_ORFS) floorplan
+	ln -sfn $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.odb
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	ln -sfn $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/3_place.odb
+	ln -sfn $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/3_place.sdc
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+	ln -sfn $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/4_cts.odb
+
+top-route: top-cts
+	$(TOP_ORFS) route
+	ln -sfn $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/5_route.odb
+
+top-final: top-route
+	$(TOP_ORFS) finish
+	ln -sfn $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/6_final.odb
+	ln -sfn $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
+
+TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib $(CHANNEL_BUILD)/dcr_channel_slow.lib
+TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib $(CHANNEL_BUILD)/dcr_channel_fast.lib
+
+top-report:
+	REPORT_DB=$(TOP_BUILD)/3_place.odb REPORT_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD) TEST_CONTROLS=free \
+	  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FASTROUTE_TCL=$(FLOW_DIR)/scripts/fastroute.tcl \
+	  openroad -exit -no_init -threads $(FLOW_CORES) -log $(TOP_BUILD)/3_place_report.log \
+	  $(FLOW_DIR)/scripts/report_place.tcl < /dev/null > /dev/null
+
+top-check:
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py pitcairn_dcr $(TOP_BUILD)/3_place.odb
+
+# CI: the partition through global placement, then its grid, constraints
+# and floorplan are checked.
+ci-flow: channel-global-place
+	CHECK_DB=$(CHANNEL_RESULTS)/2_floorplan.odb openroad -exit -no_init \
+	  -log $(CHANNEL_BUILD)/ci_grid.log $(FLOW_DIR)/scripts/ci_grid.tcl < /dev/null
+	CHECK_DB=$(CHANNEL_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CHANNEL_SDC) CHECK_LIBS="$(CHANNEL_SLOW_LIBS)" \
+	  CHECK_LOG=$(CHANNEL_BUILD)/ci_constraints.log TEST_CONTROLS=free openroad -exit -no_init \
+	  -log $(CHANNEL_BUILD)/ci_constraints.log $(FLOW_DIR)/scripts/ci_constraints.tcl < /dev/null
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py dcr_channel $(CHANNEL_RESULTS)/3_3_place_gp.odb
+
+# Pictures of the placed levels
+flow-pictures:
+	openroad -python -exit -no_init $(FLOW_DIR)/scripts/layout_picture.py $(CHANNEL_BUILD)/3_place.odb $(CHANNEL_BUILD)/3_place.png 500
+	openroad -python -exit -no_init $(FLOW_DIR)/scripts/layout_picture.py $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png 900

@@ -1,0 +1,60 @@
+# Partition views for the top: LEF and one corner's Liberty
+
+# Run once for each corner, in a session of its own. With both corners
+# loaded, the fast view takes the slow corner's clock-to-output and hides
+# hold misses at the top.
+set corner $::env(ABSTRACT_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_DB)
+
+# The settings' false path stays out of the view, so the top excepts the same
+# paths from its own registers.
+set ::env(TIMING_VIEW) abstract
+set ::clock_tree_built [expr {[string index [file tail $::env(ABSTRACT_DB)] 0] >= 4}]
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# write_timing_model counts an input's driving cell into every arc from it
+set_input_transition 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+
+set view $::env(ABSTRACT_DIR)/dcr_channel_$corner.lib
+write_timing_model -library_name dcr_channel_$corner $view
+
+# Before the tree, ch_clk is one unbuffered net to every register, and the
+# view would give it 3.6 to 13.8 ns of clock tree. Its clock tree arcs are
+# dropped, so that the top sees the ideal clock that the partition was
+# placed with.
+if { !$::clock_tree_built } {
+  set channel [open $view]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if { $depth == 0 && [regexp {^\s*timing\(\) \{} $line] } {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if { $depth > 0 } {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if { $depth == 0 && ![string match *clock_tree_path* [join $group]] } {
+        lappend kept {*}$group
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set channel [open $view w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+}
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/dcr_channel.lef
+}

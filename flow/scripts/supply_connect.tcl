@@ -1,0 +1,2 @@
+# Supply pins of the cells that repair and legalization added
+global_connect
