@@ -41,10 +41,16 @@ xcheck:
 	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 	vvp -n build/x_after_reset.vvp
 
-# Constraints on the placed partition and the synthesized top
-early:
+# Constraints on the placed partition and on the top's netlist, with the
+build/early/pitcairn_dcr.v: $(wildcard rtl/*.sv) flow/scripts/synth_top_netlist.tcl
+	mkdir -p build/early
+	TMPDIR=/tmp NETLIST=$@ yosys -q -l build/early/pitcairn_dcr_synth.log -c flow/scripts/synth_top_netlist.tcl
+
+# partition as a black box and views of the globally placed partition
+early: build/early/pitcairn_dcr.v
+	$(MAKE) -f flow/flow.mk channel-views ABSTRACT_DB=$(CHANNEL_RESULTS)/3_3_place_gp.odb ABSTRACT_DIR=$(CURDIR)/build/early/views
 	$(SIGNOFF) run signoff/dcr_channel.toml --early $(CHANNEL_RESULTS)/3_3_place_gp.odb -j $(CORES) --out build/early/dcr_channel
-	$(SIGNOFF) run signoff/pitcairn_dcr.toml --early build/pitcairn_dcr/1_synth.v -j $(CORES) --out build/early/pitcairn_dcr
+	$(SIGNOFF) run signoff/pitcairn_dcr.toml --early build/early/pitcairn_dcr.v -D channel_views=build/early/views -j $(CORES) --out build/early/pitcairn_dcr
 
 # Full sign-off of both levels, partition first
 signoff:

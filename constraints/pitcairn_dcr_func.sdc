@@ -166,13 +166,17 @@ set_input_delay {*}$outside(cfg_clk) -min 0.0 [get_ports rst_n]
 # before the pointer or request that qualifies them is synchronized.
 set pointer_bound 5.0
 
+# Synthesis merges the top bit of each Gray pointer with the top bit of its
+# binary count, which is the same value, so the pointers are named by both
+# registers. Only that merged bit of the binary count reaches the other domain.
+
 foreach n $channels {
     set channel_clock [get_clocks ch_clk$n]
     set core_clock [get_clocks core_clk]
     set cfg_clock [get_clocks cfg_clk]
 
     # Envelope and result FIFOs, channel to core
-    set pointers [get_cells "*u_slice$n?u_env_fifo?write_gray?* *u_slice$n?u_result_fifo?write_gray?*"]
+    set pointers [get_cells "*u_slice$n?u_env_fifo?write_gray?* *u_slice$n?u_result_fifo?write_gray?* *u_slice$n?u_env_fifo?write_binary?* *u_slice$n?u_result_fifo?write_binary?*"]
     set words [get_cells "*u_slice$n?u_env_fifo?storage* *u_slice$n?u_result_fifo?storage*"]
 
     # Write pointers into the core synchronizers
@@ -180,7 +184,7 @@ foreach n $channels {
     set_false_path -hold -from $pointers -to $core_clock
 
     # Read pointers back into the channel synchronizers
-    set returns [get_cells "*u_slice$n?u_env_fifo?read_gray?* *u_slice$n?u_result_fifo?read_gray?*"]
+    set returns [get_cells "*u_slice$n?u_env_fifo?read_gray?* *u_slice$n?u_result_fifo?read_gray?* *u_slice$n?u_env_fifo?read_binary?* *u_slice$n?u_result_fifo?read_binary?*"]
     set_max_delay $pointer_bound -ignore_clock_latency -from $returns -to $channel_clock
     set_false_path -hold -from $returns -to $channel_clock
 
@@ -189,8 +193,8 @@ foreach n $channels {
     set_false_path -hold -from $words -to $core_clock
 
     # Placement FIFO, core to channel
-    set pointers [get_cells "*u_slice$n?u_place_fifo?write_gray?*"]
-    set returns [get_cells "*u_slice$n?u_place_fifo?read_gray?*"]
+    set pointers [get_cells "*u_slice$n?u_place_fifo?write_gray?* *u_slice$n?u_place_fifo?write_binary?*"]
+    set returns [get_cells "*u_slice$n?u_place_fifo?read_gray?* *u_slice$n?u_place_fifo?read_binary?*"]
     set words [get_cells "*u_slice$n?u_place_fifo?storage*"]
 
     # Write pointer into the channel synchronizers

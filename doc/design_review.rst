@@ -37,7 +37,7 @@ First review
        records. Each group starts again right after its own record (see S2).
      - ``test=stalls``: all channels read out in one frame, every tracking
        record matched by frame number, drops only under a stalled stream and
-       counted.
+       counted. ``test=workload``: bin records keep coming for every group.
    * - R3
      - A template update takes hundreds of cycles of handshakes and overlaps the
        echo's window, so a frame mixes old and new taps.
@@ -53,7 +53,7 @@ First review
        no clear pass.
      - ``test=restarts``: frame markers 1 to 200 cycles after release, against
        the model from the first full frame. Gate simulation from random SRAM
-       contents in sign-off.
+       contents in sign-off, not run yet (no final netlist).
    * - R5
      - A settings write a few cfg cycles after a run write, before the status
        is synchronized, is accepted while the channel clock runs.
@@ -125,7 +125,8 @@ First review
      - minor
      - A maximum is at least its left neighbour and more than its right. Echo 0
        is the earlier peak when both echoes are placed.
-     - ``test=tracking``: a flat-topped peak and two equal peaks.
+     - ``test=tracking`` and ``test=maxima``: a flat-topped peak, two equal
+       peaks, and a clipped flat top beside a small peak, on all channels.
    * - R15
      - At T = 96 the partition would reach 56% before the tree and repair.
      - minor
@@ -161,7 +162,8 @@ Second review
        when two peaks pass and both echoes are enabled. Otherwise the strongest
        peak goes to the lowest enabled echo and the other stays unplaced.
      - ``test=tracking``: one strong echo over noise maxima below the
-       threshold places only echo 0.
+       threshold places only echo 0. ``test=search``: a peak exactly at the
+       threshold is placed and one below it is not.
    * - S2
      - Pausing a whole echo's accumulation for its readout loses up to half of
        the frames when all channels read out together.
@@ -194,5 +196,6 @@ Second review
      - The search is aborted by the stop write and armed again by the restart
        write. The ch half of the placement FIFO, on the ungated clock, discards
        every entry from the stop request until the restart is complete.
-     - ``test=acceptance`` and ``test=registers``: stops written at each cycle
-       around a search's end, compared with the model after restart.
+     - ``test=acceptance``: random stops, compared with the model after each
+       restart. A directed case with the stop on the edge of a placement write
+       is not in the bench yet.

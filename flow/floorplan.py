@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan generator for dcr_channel and pitcairn_dcr.
-
-Writes macros.tcl, pins.tcl and blockages.tcl for one level into a build
-folder, where the flow's floorplan hooks source them.
-"""
+"""Macro, pin and blockage Tcl for dcr_channel and pitcairn_dcr."""
 
 import argparse
 import pathlib
@@ -58,13 +54,13 @@ PAIR_GAP = 12.0
 
 # The stack stands 40 um off the west edge. Metal2 to Metal4 are blocked over
 # the SRAMs, so nets from a channel to the logic south of the stack need a
-# way round on both sides; through the east column alone, global routing
-# took 48 of them straight across the macros.
+# way round on both sides. With the east column as the only way, global
+# routing took 48 of them straight across the macros.
 WEST_CORRIDOR = 40.0
 SRAM_HALO = 5.0
 
-# East column: 270 um wide, from the core's east edge, carrying the sample
-# bus north and holding the result formatter and the north-edge pins.
+# The east column is 270 um wide. It carries the sample bus north and holds
+# the result formatter and the north-edge pins.
 EAST_COLUMN = 270.0
 
 CHANNEL_NORTH_PORTS = [

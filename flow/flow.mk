@@ -28,7 +28,7 @@ CHANNEL_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/dcr_channel/config.mk WORK_HOME
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pitcairn_dcr/config.mk WORK_HOME=$(TOP_BUILD) \
   SDC_FILE=$(TOP_SDC) FLOW_SDC_FILE=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_BUILD)
 
-.PHONY: channel-floorplan-tcl channel-synth channel-floorplan channel-global-place channel-place channel-abstract \
+.PHONY: channel-views channel-floorplan-tcl channel-synth channel-floorplan channel-global-place channel-place channel-abstract \
   channel-cts channel-route channel-final channel-report channel-check \
   top-floorplan-tcl top-synth top-floorplan top-place top-cts top-route top-final top-report top-check \
   ci-flow flow-pictures
@@ -61,15 +61,25 @@ CHANNEL_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 CHANNEL_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-ABSTRACT = ABSTRACT_DB=$(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_SOURCE).odb ABSTRACT_SDC=$(CHANNEL_SDC) \
-  ABSTRACT_DIR=$(CHANNEL_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-  SLOW_LIB_FILES="$(CHANNEL_SLOW_LIBS)" FAST_LIB_FILES="$(CHANNEL_FAST_LIBS)"
+CHANNEL_TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+ABSTRACT_DB ?= $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_SOURCE).odb
+ABSTRACT_DIR ?= $(CHANNEL_BUILD)
+ABSTRACT = ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_SDC=$(CHANNEL_SDC) \
+  ABSTRACT_DIR=$(ABSTRACT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  SLOW_LIB_FILES="$(CHANNEL_SLOW_LIBS)" FAST_LIB_FILES="$(CHANNEL_FAST_LIBS)" \
+  TYPICAL_LIB_FILES="$(CHANNEL_TYPICAL_LIBS)"
 
-channel-abstract: channel-place
+channel-abstract: channel-place channel-views
+
+channel-views:
+	mkdir -p $(ABSTRACT_DIR)
 	$(ABSTRACT) ABSTRACT_CORNER=slow openroad -exit -no_init -threads $(FLOW_CORES) \
-	  -log $(CHANNEL_BUILD)/abstract_slow.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
+	  -log $(ABSTRACT_DIR)/abstract_slow.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
+	$(ABSTRACT) ABSTRACT_CORNER=typical openroad -exit -no_init -threads $(FLOW_CORES) \
+	  -log $(ABSTRACT_DIR)/abstract_typical.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
 	$(ABSTRACT) ABSTRACT_CORNER=fast openroad -exit -no_init -threads $(FLOW_CORES) \
-	  -log $(CHANNEL_BUILD)/abstract_fast.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
+	  -log $(ABSTRACT_DIR)/abstract_fast.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
 
 channel-cts: channel-place
 	$(CHANNEL_ORFS) cts
