@@ -321,6 +321,39 @@ Chains are stitched by location within each clock domain, at most 600 flops
 each, 8 in each partition and 16 at the top. Chains never end on a
 synchronizer's first stage.
 
+Size
+----
+
+The template length T is 64. It is the only length from 32 to 96 for which
+the early and late halves of the pass are each one 16-cycle half-period of the
+dither, so it was kept although the partition came out larger than planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized, without ABC buffers
+     - With ABC buffers
+     - Flip-flops
+   * - ``dcr_channel``
+     - 18,000
+     - 28,580
+     - 30,607
+     - 3,918
+   * - ``pitcairn_dcr`` (without the partitions)
+     - 14,000
+     - 27,092
+     - 29,536
+     - 5,311
+
+The partition's template store alone holds 1,536 flip-flops and as many hold
+multiplexers, and each IHP flip-flop without a reset costs a tie cell before
+the ties are shared. The top carries about 2,900 flip-flops of FIFO storage
+(per channel 8 x 12, 16 x 33 and 4 x 26 bits). Neither level is padded, and no
+function was cut to reach the estimates. The sign-off limits allow 36,000 and
+28,000 cells, with synthesis up to 1.5 times that.
+
 Memories
 --------
 
