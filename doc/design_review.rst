@@ -196,6 +196,6 @@ Second review
      - The search is aborted by the stop write and armed again by the restart
        write. The ch half of the placement FIFO, on the ungated clock, discards
        every entry from the stop request until the restart is complete.
-     - ``test=acceptance``: random stops, compared with the model after each
-       restart. A directed case with the stop on the edge of a placement write
-       is not in the bench yet.
+     - ``test=aborts``: stops swept over 32 consecutive cfg cycles around the
+       end of a search, the placement write's own edge among them, then a
+       restart compared with the model from its first full frame.

@@ -139,6 +139,9 @@ cycles`` and stays under 40,000 core cycles.
    * - ``maxima``
      - On every channel: a clipped flat top followed by a small peak with ``DISTANCE`` = 1, two clipped peaks of equal height with one echo, and peaks in bins 1 and 166 with ``DITHER`` = 0
      - Placement through the records. The flat top resolves to its last bin, and the bin on its falling edge, which is above its right neighbour but below its left one, never becomes the second peak. The generator checks that the search without the left-neighbour rule would choose differently
+   * - ``aborts``
+     - Every channel restarted eight times with echo 0 enabled and ``N`` = 1, and each run stopped while its profile is scanned. The stop write's handshake comes 162 to 193 ``cfg_clk`` cycles after the marker that ends the searched frame, one offset per stop. The search writes its placement about 178 cycles after that marker, so the stop request reaches the core before the placement write, on its edge and after it. Then a run to the end
+     - Each stop write lands on its planned cycle, ``STATUS`` reads 1 with no placed bit once stopped, no tracking record or phase change comes before the placement frame of the next run, and the last run matches the model from its first full frame
 
 Case files
 ----------

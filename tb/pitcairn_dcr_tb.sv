@@ -13,6 +13,9 @@ module pitcairn_dcr_tb;
   localparam int BIN_MARGIN = 1;
   localparam int RESTART_MIN_EDGES = 11;
 
+  // A stop write handshakes this many cfg cycles after the negedge that issues it
+  localparam int SWEEP_LEAD = 3;
+
   // Case file header
   localparam int H_MAGIC = 0;
   localparam int H_KIND = 1;
@@ -52,6 +55,7 @@ module pitcairn_dcr_tb;
   localparam int EV_TEMPLATE_RACE = 5;
   localparam int EV_STATUS = 6;
   localparam int EV_WAIT = 7;
+  localparam int EV_STOP_SWEEP = 8;
   localparam int EV_RESET_TEMPLATE = 10;
   localparam int EV_RESET_STOP = 11;
   localparam int EV_RESET_STREAM = 12;
@@ -984,17 +988,22 @@ module pitcairn_dcr_tb;
   int          longest_stop = 0;
 
   task automatic do_stop(input int channel);
+    logic [31:0] value;
+    wait_stopped(channel, 0, 200, cfg_cycle, "running before the stop");
+    stop_now(channel, value);
+  endtask
+
+  // Returns the STATUS value that first showed STOPPED
+  task automatic stop_now(input int channel, output logic [31:0] value);
     int segment;
     int stall_before;
     int edge_before;
     int since;
     int limit;
-    logic [31:0] value;
     int started;
     int started_edge;
     longint stop_at;
 
-    wait_stopped(channel, 0, 200, cfg_cycle, "running before the stop");
     segment = current_segment[channel];
     stop_at = stim_now[channel];
     if (segment >= 0) seg_stop_stim[segment] = stop_at;
@@ -1020,6 +1029,35 @@ module pitcairn_dcr_tb;
              stop_at / FRAME_PAIRS, stop_at % FRAME_PAIRS, ch_edge[channel] - edge_before);
     channel_state[channel] = S_STOPPED;
     stops_done[channel]++;
+  endtask
+
+  // Stop written a set number of cfg cycles after the marker that ends the searched frame, so that it
+  // meets the search's placement write. A sweep point that lands on another cycle fails the run.
+  realtime last_write_time;
+  int      sweep_offsets [$];
+
+  always @(posedge cfg_clk) begin
+    if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)) last_write_time = $realtime;
+  end
+
+  task automatic sweep_stop(input int channel, input int marker_frame, input int offset);
+    realtime reference;
+    int achieved;
+    logic [31:0] value;
+
+    wait_stopped(channel, 0, 200, cfg_cycle, "running before the stop");
+    wait_position(channel, marker_frame, 0);
+    @(negedge cfg_clk);
+    reference = $realtime;
+    repeat (offset - SWEEP_LEAD) @(negedge cfg_clk);
+    stop_now(channel, value);
+    achieved = $rtoi((last_write_time - reference) / (2.0 * period_ns) + 0.75);
+    sweep_offsets.push_back(achieved);
+    $display("INFO %0t ns ch%0d: stop %0d cfg cycles after the marker of frame %0d at %0t ns", last_write_time, channel,
+             achieved, marker_frame, reference);
+    if (achieved != offset) fail($sformatf("ch%0d: sweep stop landed %0d cfg cycles after the marker, planned %0d", channel,
+                                           achieved, offset));
+    if (value[2:1] != 0) fail($sformatf("ch%0d: STATUS 0x%0h after a stop, placed bits set", channel, value));
   endtask
 
   task automatic write_settings(input int channel, input int segment);
@@ -1549,6 +1587,7 @@ module pitcairn_dcr_tb;
         if ((value & a1) != a0) fail($sformatf("ch%0d: STATUS 0x%0h, expected 0x%0h under mask 0x%0h", channel, value, a0, a1));
       end
       EV_WAIT: ;
+      EV_STOP_SWEEP: sweep_stop(channel, a1, a0);
       EV_RESET_TEMPLATE: reset_during_template(a0, a1, a2);
       EV_RESET_STOP: reset_during_stop(a0, a1);
       EV_RESET_STREAM: reset_during_stream(a0);
@@ -1769,6 +1808,11 @@ module pitcairn_dcr_tb;
     end
     $display("INFO latest bin record %0d pairs after its last frame, shortest restart %0d channel cycles",
              max_bin_lag, shortest_restart);
+    if (sweep_offsets.size() > 0) begin
+      sweep_offsets.sort();
+      $display("INFO %0d sweep stops from %0d to %0d cfg cycles after the marker", sweep_offsets.size(), sweep_offsets[0],
+               sweep_offsets[sweep_offsets.size() - 1]);
+    end
     $display("FIGURE cycles %0d", core_cycle);
     if (total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", total_errors());

@@ -29,7 +29,7 @@ NO_RECORD = 0xFFFFFFFF
 HEADER_WORDS = 40
 
 # Run kinds
-WORKLOAD, ACCEPTANCE, RESET, REGISTERS, TEMPLATES, STALLS, TRACKING, RESTARTS, SEARCH, MAXIMA = range(1, 11)
+WORKLOAD, ACCEPTANCE, RESET, REGISTERS, TEMPLATES, STALLS, TRACKING, RESTARTS, SEARCH, MAXIMA, ABORTS = range(1, 12)
 
 # Flags
 STRICT = 1
@@ -43,6 +43,7 @@ EV_RESTART = 4
 EV_TEMPLATE_RACE = 5
 EV_STATUS = 6
 EV_WAIT = 7
+EV_STOP_SWEEP = 8
 EV_RESET_TEMPLATE = 10
 EV_RESET_STOP = 11
 EV_RESET_STREAM = 12
@@ -62,6 +63,11 @@ BUSY_STOP = 1700
 CONFIRM = 90
 RESTART_WINDOW = 300
 LATEST_RESTART_PAIR = 1000
+
+# Stop sweep, first offset in cfg cycles and pairs of the restart and of the lead-in
+SWEEP_FIRST = 162
+SWEEP_RESTART_PAIR = 700
+SWEEP_LEAD_PAIR = 1200
 
 RESET_ECHO, RESET_GAIN, RESET_ACCUM, RESET_SEARCH, RESET_THRESHOLD = 0x820, 0x410, 4, 0x801, 64
 
@@ -776,6 +782,48 @@ def reset():
     return case
 
 
+def aborts():
+    case = Case("aborts", ABORTS, 0xB00B, STRICT)
+    # Markers half a frame apart and sweeps in alternate frames, so that no other channel holds
+    # the port when a stop is due
+    case.offset = [0, FRAME_PAIRS // 2, 0, FRAME_PAIRS // 2]
+    for channel in range(4):
+        case.scene.append([channel, 0, 1000, 16 * case.random.randrange(20, 150) + 8, 1300, 0])
+        case.template(channel, 0, GAUSSIAN if channel % 2 else NOISY)
+    ready = 100 + 4 * 64 * TAP_WRITE + 300
+
+    # Stop writes in cfg cycles after the marker that ends the searched frame. The placement is
+    # written about 178 cfg cycles after that marker, and the sweep spans it on both sides.
+    sweeps = 8
+    offsets = list(range(SWEEP_FIRST, SWEEP_FIRST + 4 * sweeps))
+    case.random.shuffle(offsets)
+    end = 39500
+    for channel in range(4):
+        settings = settings_words(echo_en=1, dither=case.random.randrange(0, 8), err_shift=8, kp=16, ki=4,
+                                  distance=4, threshold=100)
+        case.event(EV_STOP, channel)
+        case.event(EV_SETTINGS, channel, a0=len(case.segments))
+        frame, _ = case.position(channel, ready + IDLE_STOP + 7 * REGISTER_ACCESS)
+        frame += 1
+        if frame % 2 != channel // 2:
+            frame += 1
+        for index in range(sweeps):
+            segment = case.segment(channel, frame + 1, 2, settings)
+            case.event(EV_RESTART, channel, frame, SWEEP_RESTART_PAIR, SWEEP_RESTART_PAIR + RESTART_WINDOW, segment)
+            case.event(EV_STOP_SWEEP, channel, frame + 1, SWEEP_LEAD_PAIR, SWEEP_LEAD_PAIR,
+                       offsets[channel * sweeps + index], frame + 2)
+            frame += 2
+
+        # A full run after the last stop, compared with the model from its first frame
+        frames = case.position(channel, end)[0] - frame + 2
+        if frames < 5:
+            raise ValueError(f"aborts: ch{channel} has {frames} frames after the sweep")
+        segment = case.segment(channel, frame + 1, frames, settings)
+        case.event(EV_RESTART, channel, frame, SWEEP_RESTART_PAIR, SWEEP_RESTART_PAIR + RESTART_WINDOW, segment)
+    case.end = end
+    return case
+
+
 RUNS = {
     "workload": workload,
     "acceptance": acceptance,
@@ -787,6 +835,7 @@ RUNS = {
     "restarts": restarts,
     "search": search,
     "maxima": maxima,
+    "aborts": aborts,
 }
 
 

@@ -62,7 +62,8 @@
       "+test=tracking",
       "+test=restarts",
       "+test=search",
-      "+test=maxima"
+      "+test=maxima",
+      "+test=aborts"
     ],
     "instance": "dut.u_ch0"
   },

@@ -87,7 +87,8 @@
       "+test=tracking",
       "+test=restarts",
       "+test=search",
-      "+test=maxima"
+      "+test=maxima",
+      "+test=aborts"
     ]
   },
   "spec": "doc/interface.rst",
