@@ -6,6 +6,7 @@ placement of the partition). Timing is at placement, after repair, with the
 flow's constraints (``scan_en`` and ``test_mode`` free), 5% derates and the
 uncertainties of the plan. Hold is before hold repair, which comes with the
 clock tree. DRC counts need a routed layout and none has been made yet.
+``channel-r1`` is the first run past placement.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +56,15 @@ clock tree. DRC counts need a routed layout and none has been made yet.
      - not run
      - 52.7%
      - ``channel_placement.rst``
+   * - channel-r1
+     - global route after the clock tree (stopped)
+     - -0.000 against a 0.05 margin
+     - 
+     - repaired (224 buffers)
+     - 95
+     - not run
+     - 55%
+     - ``channel_route1.rst``
    * - top-p6
      - detailed placement
      - -1.483
