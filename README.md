@@ -19,7 +19,9 @@ plan is `doc/design_review.rst` and the test plan `doc/verification.rst`.
 
 The full-size RTL, the reference model and the self-checking bench are in, and
 both levels are placed on their planned floorplans. Nothing has been routed
-yet, so the design is **not signed off**. Figures below come from commit
+yet, so the design is **not signed off**. A first clock tree of the partition
+met setup and hold after repair, but its global route overflowed by 95 at the
+lower corners of the SRAM stack (run channel-r1). Figures below come from commit
 `a424848` (runs channel-p7 and top-p9 were placed from it) and name the run that made them (records in `runs/`).
 
 | Target | Limit | Measured | Run | State |
