@@ -97,18 +97,27 @@ channel-final: channel-route
 
 # Timing ECO on the routed partition, as a variant of its own; the links
 # name the result that the views and sign-off read
-ECO_VARIANT ?= eco3
+ECO_VARIANT ?= eco4
+ECO_SETTINGS ?=
 ECO_INPUT ?= $(CHANNEL_RESULTS)
 CHANNEL_ECO = $(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/$(ECO_VARIANT)
 PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-# Two rounds: the second mends what the first round's new wires broke
+# Three rounds: the second mends what the first round's new wires broke.
+# The third keeps 0.3 ns of setup where sign-off's extraction (12% more
+# capacitance at the slow corner) took 0.27 ns from the flow's slack, makes
+# delay cells on those paths smaller where hold allows, holds capacitance
+# 20% under the limit, buffers ports again after hold repair, and repairs
+# antennas after its reroute.
+ECO_ROUND4 = ECO_SETUP_MARGIN=0.3 ECO_TRIM_MARGIN=0.3 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1
 channel-eco: channel-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_RESULTS) ECO_VARIANT=eco2
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco2 ECO_VARIANT=eco3
+	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco3 ECO_VARIANT=eco4 \
+	  ECO_SETTINGS="$(ECO_ROUND4)"
 
 channel-eco-step:
 	mkdir -p $(CHANNEL_ECO) $(CHANNEL_BUILD)/logs/ihp-sg13g2/dcr_channel/$(ECO_VARIANT)
-	ECO_DB=$(ECO_INPUT)/6_final.odb ECO_SPEF=$(ECO_INPUT)/6_final.spef ECO_SDC=$(CHANNEL_SDC) \
+	$(ECO_SETTINGS) ECO_DB=$(ECO_INPUT)/6_final.odb ECO_SPEF=$(ECO_INPUT)/6_final.spef ECO_SDC=$(CHANNEL_SDC) \
 	  ECO_DIR=$(CHANNEL_ECO) SLOW_LIB_FILES="$(CHANNEL_SLOW_LIBS)" FAST_LIB_FILES="$(CHANNEL_FAST_LIBS)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FASTROUTE_TCL=$(FLOW_DIR)/scripts/fastroute.tcl \
 	  DONT_USE_CELLS="$(PLATFORM_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" TEST_CONTROLS=free \
@@ -164,6 +173,31 @@ top-final: top-route
 	ln -sfn $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/6_final.odb
 	ln -sfn $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 
+# Timing, electrical and supply ECO on the routed top, with the same script
+# as the partition's: port buffers (the flow keeps DONT_BUFFER_PORTS, and
+# sign-off wants a buffer at each port), slew and capacitance 20% under the
+# limits, hold with the scan inputs, and no current-drawing cell in the rows
+# above the partitions (flow/scripts/top_supply_keepout.tcl).
+TOP_ECO_VARIANT = eco
+TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 \
+  ECO_KEEPOUT_TCL=$(FLOW_DIR)/scripts/top_supply_keepout.tcl
+top-eco: top-final
+	$(MAKE) -f $(FLOW_DIR)/flow.mk top-eco-step
+
+top-eco-step:
+	mkdir -p $(TOP_ECO) $(TOP_BUILD)/logs/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)
+	$(TOP_ECO_SETTINGS) ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(TOP_SDC) \
+	  ECO_DIR=$(TOP_ECO) SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FASTROUTE_TCL=$(FLOW_DIR)/scripts/fastroute.tcl \
+	  DONT_USE_CELLS="$(PLATFORM_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" TEST_CONTROLS=free \
+	  openroad -exit -no_init -threads $(FLOW_CORES) -log $(TOP_BUILD)/logs/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)/6_0_eco.log \
+	  $(FLOW_DIR)/scripts/eco_timing.tcl < /dev/null > /dev/null
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
+	ln -sfn $(TOP_ECO)/6_final.odb $(TOP_BUILD)/6_final.odb
+	ln -sfn $(TOP_ECO)/6_final.gds $(TOP_BUILD)/6_final.gds
+
 TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/dcr_channel_slow.lib
 TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -192,11 +226,11 @@ channel-steps:
 HANDOFF ?= $(PROJECT_ROOT)/build/handoff
 TOP_TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/dcr_channel_typical.lib
-TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_ECO)/6_final.odb ABSTRACT_SPEF=$(TOP_ECO)/6_final.spef \
   ABSTRACT_SDC=$(TOP_SDC) ABSTRACT_DIR=$(HANDOFF)/pitcairn_dcr PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" TYPICAL_LIB_FILES="$(TOP_TYPICAL_LIBS)"
 
-handoff: channel-abstract top-final
+handoff: channel-abstract top-eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk handoff-views
 
 handoff-views:
@@ -208,8 +242,8 @@ handoff-views:
 	done
 	cp $(CHANNEL_ECO)/6_final.gds $(HANDOFF)/dcr_channel/dcr_channel.gds
 	cp $(CHANNEL_ECO)/6_final.spef $(HANDOFF)/dcr_channel/dcr_channel.spef
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.gds
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.spef
+	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.gds
+	cp $(TOP_ECO)/6_final.spef $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.spef
 	for level in dcr_channel pitcairn_dcr; do \
 	  cp $(PROJECT_ROOT)/constraints/$${level}_func.sdc $(PROJECT_ROOT)/constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ && \
 	  NETLIST_DB=$(PROJECT_ROOT)/build/$$level/6_final.odb NETLIST=$(HANDOFF)/$$level/$$level.v openroad -exit -no_init \
