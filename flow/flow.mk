@@ -115,18 +115,24 @@ channel-eco: channel-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco3 ECO_VARIANT=eco4 \
 	  ECO_SETTINGS="$(ECO_ROUND4)"
 
-channel-eco-step:
-	mkdir -p $(CHANNEL_ECO) $(CHANNEL_BUILD)/logs/ihp-sg13g2/dcr_channel/$(ECO_VARIANT)
-	$(ECO_SETTINGS) ECO_DB=$(ECO_INPUT)/6_final.odb ECO_SPEF=$(ECO_INPUT)/6_final.spef ECO_SDC=$(CHANNEL_SDC) \
-	  ECO_DIR=$(CHANNEL_ECO) SLOW_LIB_FILES="$(CHANNEL_SLOW_LIBS)" FAST_LIB_FILES="$(CHANNEL_FAST_LIBS)" \
+# One ECO round on a routed level, as a variant of its own, and the links
+# to its result: $(call eco_round,SETTINGS,INPUT,OUTPUT,SDC,SLOW_LIBS,
+# FAST_LIBS,LOG,ORFS,VARIANT,LEVEL_BUILD)
+define eco_round
+	mkdir -p $(3) $(dir $(7))
+	$(1) ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SDC=$(4) \
+	  ECO_DIR=$(3) SLOW_LIB_FILES="$(5)" FAST_LIB_FILES="$(6)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FASTROUTE_TCL=$(FLOW_DIR)/scripts/fastroute.tcl \
 	  DONT_USE_CELLS="$(PLATFORM_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" TEST_CONTROLS=free \
-	  openroad -exit -no_init -threads $(FLOW_CORES) -log $(CHANNEL_BUILD)/logs/ihp-sg13g2/dcr_channel/$(ECO_VARIANT)/6_0_eco.log \
-	  $(FLOW_DIR)/scripts/eco_timing.tcl < /dev/null > /dev/null
-	cp $(CHANNEL_ECO)/6_1_fill.sdc $(CHANNEL_ECO)/6_final.sdc
-	$(CHANNEL_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	ln -sfn $(CHANNEL_ECO)/6_final.odb $(CHANNEL_BUILD)/6_final.odb
-	ln -sfn $(CHANNEL_ECO)/6_final.gds $(CHANNEL_BUILD)/6_final.gds
+	  openroad -exit -no_init -threads $(FLOW_CORES) -log $(7) $(FLOW_DIR)/scripts/eco_timing.tcl < /dev/null > /dev/null
+	cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
+	$(8) FLOW_VARIANT=$(9) do-6_report do-gds
+	ln -sfn $(3)/6_final.odb $(10)/6_final.odb
+	ln -sfn $(3)/6_final.gds $(10)/6_final.gds
+endef
+
+channel-eco-step:
+	$(call eco_round,$(ECO_SETTINGS),$(ECO_INPUT),$(CHANNEL_ECO),$(CHANNEL_SDC),$(CHANNEL_SLOW_LIBS),$(CHANNEL_FAST_LIBS),$(CHANNEL_BUILD)/logs/ihp-sg13g2/dcr_channel/$(ECO_VARIANT)/6_0_eco.log,$(CHANNEL_ORFS),$(ECO_VARIANT),$(CHANNEL_BUILD))
 
 channel-report:
 	REPORT_DB=$(CHANNEL_BUILD)/3_place.odb REPORT_SDC=$(CHANNEL_SDC) REPORT_DIR=$(CHANNEL_BUILD) TEST_CONTROLS=free \
@@ -176,27 +182,20 @@ top-final: top-route
 # Timing, electrical and supply ECO on the routed top, with the same script
 # as the partition's: port buffers (the flow keeps DONT_BUFFER_PORTS, and
 # sign-off wants a buffer at each port), slew and capacitance 20% under the
-# limits, hold with the scan inputs, and no current-drawing cell in the rows
-# above the partitions (flow/scripts/top_supply_keepout.tcl).
+# limits, hold with the scan inputs, and no clock cell in the rows above the
+# partitions (flow/scripts/top_supply_keepout.tcl). The front-end ports get
+# no buffer: they stand 10 um below the partitions' own pins, with no row
+# between, and their buffers overflowed global routing along the die's
+# south edge. The whole top is routed again after the edits.
 TOP_ECO_VARIANT = eco
 TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 \
-  ECO_KEEPOUT_TCL=$(FLOW_DIR)/scripts/top_supply_keepout.tcl
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 ECO_SRAM_BUFFERS=0 \
+  ECO_FULL_REROUTE=1 ECO_PORT_SKIP=fe* ECO_KEEPOUT_TCL=$(FLOW_DIR)/scripts/top_supply_keepout.tcl
 top-eco: top-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk top-eco-step
 
 top-eco-step:
-	mkdir -p $(TOP_ECO) $(TOP_BUILD)/logs/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)
-	$(TOP_ECO_SETTINGS) ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(TOP_SDC) \
-	  ECO_DIR=$(TOP_ECO) SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FASTROUTE_TCL=$(FLOW_DIR)/scripts/fastroute.tcl \
-	  DONT_USE_CELLS="$(PLATFORM_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" TEST_CONTROLS=free \
-	  openroad -exit -no_init -threads $(FLOW_CORES) -log $(TOP_BUILD)/logs/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)/6_0_eco.log \
-	  $(FLOW_DIR)/scripts/eco_timing.tcl < /dev/null > /dev/null
-	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
-	ln -sfn $(TOP_ECO)/6_final.odb $(TOP_BUILD)/6_final.odb
-	ln -sfn $(TOP_ECO)/6_final.gds $(TOP_BUILD)/6_final.gds
+	$(call eco_round,$(TOP_ECO_SETTINGS),$(TOP_RESULTS),$(TOP_ECO),$(TOP_SDC),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_BUILD)/logs/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)/6_0_eco.log,$(TOP_ORFS),$(TOP_ECO_VARIANT),$(TOP_BUILD))
 
 TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/dcr_channel_slow.lib

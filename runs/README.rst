@@ -3,8 +3,9 @@ Runs
 
 Each run is named by level and stage: ``channel-p3`` is the third placement
 of the partition, ``channel-r1`` its first clock tree and route, ``channel-s1``
-and ``channel-s2`` the two outline runs, ``channel-eco1`` to ``channel-eco3``
-the timing ECOs on the routed partition, and ``top-r1`` the first routed top.
+and ``channel-s2`` the two outline runs, ``channel-eco1`` to ``channel-eco4``
+the timing ECOs on the routed partition, ``top-r1`` the first routed top and
+``top-eco1`` the ECO on it.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
@@ -114,6 +115,15 @@ unless a row says otherwise.
      - 0
      - 51.8%
      - ``channel_outline.rst``
+   * - channel-eco4
+     - GDS after ECO round three
+     - +0.32 (scan controls held; -0.71 with them free, see ``signoff_pass2.rst``)
+     - 0 (held)
+     - +0.03 (worse corner)
+     - 0
+     - 0
+     - 51.9%
+     - ``signoff_pass2.rst``
    * - signoff-channel-2 (on channel-eco3)
      - whole sign-off, func and shift
      - -0.188
@@ -123,6 +133,15 @@ unless a row says otherwise.
      - 0 (sign-off, 862 rules)
      - 51.8%
      - ``signoff_pass1.rst``
+   * - signoff-channel-3 (on channel-eco4)
+     - whole sign-off, func and shift: SIGNOFF OPEN
+     - +0.015
+     - 0
+     - met / +0.018 (fast)
+     - 
+     - 0 (sign-off, 862 rules)
+     - 51.9%
+     - ``signoff_pass2.rst``
    * - top-p6
      - detailed placement
      - -1.483
@@ -168,9 +187,36 @@ unless a row says otherwise.
      - decks not finished
      - 
      - ``signoff_pass1.rst``
+   * - signoff-top-2 (on top-r1, GDS merged with channel-eco4)
+     - whole sign-off, func and shift, the kit's main DRC rules: SIGNOFF FAIL (LVS ran before the partition's run ended)
+     - +0.381
+     - 0
+     - -0.051 fast (1 scan endpoint)
+     - 
+     - 0 (sign-off, 590 main rules)
+     - 
+     - ``signoff_pass2.rst``
+   * - signoff-top-lvs2 (on the same GDS)
+     - LVS and levels alone, after signoff-channel-3
+     - 
+     - 
+     - 
+     - 
+     - LVS clean
+     - 
+     - ``signoff_pass2.rst``
+   * - top-eco1 (on top-r1)
+     - @@TOPECO@@
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_pass2.rst``
 
 Other records: ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are
 ``dcr_channel_place.png`` (channel-p7), ``pitcairn_dcr_place.png`` (top-p9),
-``dcr_channel_route.png`` (channel-eco3, fill cells left out) and
+``dcr_channel_route.png`` (channel-eco4, fill cells left out) and
 ``pitcairn_dcr_route.png`` (top-r1).

@@ -13,6 +13,8 @@
 # below which slack a path's delay cells are made smaller where hold allows;
 # ECO_ANTENNA_ITERS, rounds of antenna repair after the reroute; and
 # ECO_PORTS_AFTER_REPAIR, which buffers the ports again after hold repair;
+# ECO_SRAM_BUFFERS (1 by default), the buffers at far macro inputs below;
+# ECO_PORT_SKIP, a pattern of ports that get no buffer;
 # and ECO_KEEPOUT_TCL, a level's own placement rules for the ECO.
 proc eco_setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
@@ -53,7 +55,14 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+# ECO_FULL_REROUTE routes the whole level again after the edits. At the top,
+# the incremental global route of the edited nets had not ended after 45
+# minutes in three tries, while the flow's whole global route takes under a
+# minute there.
+set full_reroute [eco_setting ECO_FULL_REROUTE 0]
+if { !$full_reroute } {
+  global_route -start_incremental
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Ports that meet logic directly get a buffer of their own. The scan ports
@@ -70,11 +79,23 @@ proc buffer_ports { block } {
       continue
     }
     set name [$bterm getName]
+    if { [string match [eco_setting ECO_PORT_SKIP ""] $name] } {
+      continue
+    }
     set stem port_buffer_[regsub -all {[][]} $name _]
     if { [$bterm getIoType] eq "INPUT" } {
-      set loads [lmap iterm [$net getITerms] {expr {[is_buffer [$iterm getInst]] ? [continue] : [sta_pin_name $iterm]}}]
+      # Each pin is looked up alone: a list of names quotes the backslashes
+      # of escaped instance names again, and those pins then match nothing.
+      # Antenna diodes stay on the port's own net.
+      set loads {}
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if { ![is_buffer [$iterm getInst]] && ![string match sg13g2_antenna* [$master getName]] } {
+          lappend loads [get_pins [sta_pin_name $iterm]]
+        }
+      }
       if { [llength $loads] > 0 } {
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins [get_pins $loads] \
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads \
           -buffer_name $stem -net_name ${stem}_net
         incr count
       }
@@ -101,7 +122,8 @@ repair_design -slew_margin $cap_margin -cap_margin $cap_margin
 # stack from the logic south of it, kept 0.95 ns of slew against 0.6 ns.
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffers 0
-foreach net [$block getNets] {
+set sram_nets [expr {[eco_setting ECO_SRAM_BUFFERS 1] ? [$block getNets] : {}}]
+foreach net $sram_nets {
   if { [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] == "NULL" } {
     continue
   }
@@ -206,14 +228,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+if { $full_reroute } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  utl::info FLW 6 "Every net routed again ([dict size $touched] touched by the ECO)."
+  global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_DIR)/eco_congestion.rpt
+} else {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 6 "[dict size $touched] nets routed again."
+  global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/eco_congestion.rpt
 }
-utl::info FLW 6 "[dict size $touched] nets routed again."
-global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/eco_congestion.rpt
 
 detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc.rpt -verbose 1
 
