@@ -186,7 +186,10 @@ top-final: top-route
 # partitions (flow/scripts/top_supply_keepout.tcl). The front-end ports get
 # no buffer: they stand 10 um below the partitions' own pins, with no row
 # between, and their buffers overflowed global routing along the die's
-# south edge. The whole top is routed again after the edits.
+# south edge. The whole top is routed again after the edits. Its result
+# (top-eco1) missed setup at the scan inputs and the fanout limit, so the
+# hand-off and sign-off still take the top's routed database (top-final);
+# this target links build/pitcairn_dcr/6_final.* to the ECO's result.
 TOP_ECO_VARIANT = eco
 TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 ECO_SRAM_BUFFERS=0 \
@@ -225,11 +228,11 @@ channel-steps:
 HANDOFF ?= $(PROJECT_ROOT)/build/handoff
 TOP_TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/dcr_channel_typical.lib
-TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_ECO)/6_final.odb ABSTRACT_SPEF=$(TOP_ECO)/6_final.spef \
+TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
   ABSTRACT_SDC=$(TOP_SDC) ABSTRACT_DIR=$(HANDOFF)/pitcairn_dcr PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" TYPICAL_LIB_FILES="$(TOP_TYPICAL_LIBS)"
 
-handoff: channel-abstract top-eco
+handoff: channel-abstract top-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk handoff-views
 
 handoff-views:
@@ -241,8 +244,8 @@ handoff-views:
 	done
 	cp $(CHANNEL_ECO)/6_final.gds $(HANDOFF)/dcr_channel/dcr_channel.gds
 	cp $(CHANNEL_ECO)/6_final.spef $(HANDOFF)/dcr_channel/dcr_channel.spef
-	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.gds
-	cp $(TOP_ECO)/6_final.spef $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.spef
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.gds
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.spef
 	for level in dcr_channel pitcairn_dcr; do \
 	  cp $(PROJECT_ROOT)/constraints/$${level}_func.sdc $(PROJECT_ROOT)/constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ && \
 	  NETLIST_DB=$(PROJECT_ROOT)/build/$$level/6_final.odb NETLIST=$(HANDOFF)/$$level/$$level.v openroad -exit -no_init \

@@ -206,13 +206,13 @@ unless a row says otherwise.
      - 
      - ``signoff_pass2.rst``
    * - top-eco1 (on top-r1)
-     - @@TOPECO@@
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - GDS after the ECO (fifth try); checked by five sign-off checks alone
+     - -1.032 (sign-off, scan inputs)
+     - -4.44 (19 endpoints)
+     - +0.023 (sign-off)
+     - 0
+     - 0
+     - IR 0.82% (VDD)
      - ``signoff_pass2.rst``
 
 Other records: ``bench_clock_gates.rst`` (template clock gates against bench

@@ -137,7 +137,38 @@ rest there. It took five tries:
    between, so their new buffers stood away from both and each net ran twice
    along that 10 um gap;
 5. the front-end ports left without a buffer (``ECO_PORT_SKIP``), the whole
-   top routed again: @@TOPECO2@@
+   top routed again: 173 ports and 17 more after hold repair buffered, 207
+   capacitance buffers, 93 hold buffers, 90 clock cells moved; global route
+   without overflow, detailed route with no violation, 60 antenna nets after
+   the route and none after one repair.
+
+A run of five checks alone on that result (``signoff-top-eco1``, ``--only
+slack,electrical,antenna,ir,clocks``)::
+
+    check        top-eco1                                top-r1 (signoff-top-2)
+    ir           VDD 0.82%, VSS 0.84%: pass              VDD 4.2%
+    hold         +0.023 ns: pass                         -0.051 ns
+    slew         pass                                    11 pins over
+    setup        -1.032 ns, scan_in[27] to u_ch3         +0.381 ns
+                 scan_in[3], 19 endpoints
+    recovery     -0.015 ns, rst_n to u_slice3 gated      met
+                 reset, 3 endpoints
+    fanout       7 repair buffers over 8 (worst 17)      met
+    capacitance  5 pins over 300 fF (worst 316 fF)       4 pins (worst 397 fF)
+    port buffers 168 front-end ports                     294 ports
+    antenna      pass                                    pass
+    clocks       pass                                    pass
+
+The supply fix works: with the clock cells out of those rows the top's static
+drop is within its 1.5%. But the ECO's new port buffers drive the long scan
+and reset nets across the die at the buffer's own strength, and its
+capacitance repair left seven buffers over the fanout limit, so the result
+misses setup by 1.03 ns and is not taken: the hand-off and ``make signoff``
+still take ``top-r1``. Its IR item failed in that run only on the pending row
+for the top's drop, which holds for ``top-r1``. The own insertion and skew
+check on it reads much as on ``top-r1``: ch_clk skew 0.80 to 0.89 ns,
+core_clk insertion 3.14 ns (2.94 on ``top-r1``), the whole reroute having
+lengthened its tree. Its flat timing was started and stopped unfinished.
 
 Weaknesses found here
 ---------------------

@@ -61,9 +61,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.55
 
 # The front-end pins sit 10 um below the partitions' own, and the AXI pins
-# right above the register file, so the flow places no port buffers; the
-# ECO on the routed top (top-eco in flow/flow.mk) gives every port its
-# buffer, as sign-off's electrical check asks.
+# right above the register file, so the flow places no port buffers. The
+# ECO on the routed top (top-eco in flow/flow.mk) buffers the other ports;
+# sign-off's electrical check wants a buffer at every port.
 export DONT_BUFFER_PORTS = 1
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_OFFSET = 32

@@ -30,9 +30,9 @@ passing, DRC on all 862 of the kit's rules and LVS among them. The routed top
 is run `top-r1`, its GDS merged again with the new partition's; its whole run
 `signoff-top-2` ended SIGNOFF FAIL on its LVS alone: 24 checks passed, DRC
 on the kit's 590 main rules with no marker among them, and gate simulation,
-static drop, hold, electrical and levels are open. Its LVS ran before the partition's run had
-ended and so could not take the partition as clean; the same check run alone
-afterwards (`signoff-top-lvs2`) passed. The top's decks ran the kit's main
+static drop, hold, electrical and levels are open. Its LVS ran before the
+partition's run had ended and so could not take the partition as clean; the
+LVS check run alone afterwards (`signoff-top-lvs2`) passed. The top's decks ran the kit's main
 rules but not its extra ones, which `signoff/pitcairn_dcr.toml` leaves out,
 with its reason, as sign-off does at a release above 10,000 cells.
 
@@ -41,10 +41,10 @@ The partition's figures come from the database that the scripts of commit
 built, with the GDS merged again at `b61092e`. Later commits change the ECO
 script (`flow/scripts/eco_timing.tcl`: each port-buffer load looked up alone,
 ports that get no buffer, a whole reroute, buffers at far macro inputs
-optional) and add the top's ECO (`top-eco1`), so a rebuild from them gives a
-partition whose scan inputs 4 to 6 are buffered and a top with the ECO,
-neither of which has had a whole sign-off run. Records are in `runs/`, this
-pass in `runs/signoff_pass2.rst`.
+optional) and add the top's ECO (`top-eco1`, a target of its own that the
+hand-off does not take yet), so a rebuild from them gives a partition whose
+scan inputs 4 to 6 are buffered, which has had no sign-off run. Records are
+in `runs/`, this pass in `runs/signoff_pass2.rst`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -75,6 +75,18 @@ pass in `runs/signoff_pass2.rst`.
 | Gate simulation from all-ones | all runs pass | fails at the first window pass, both levels | signoff-channel-3, signoff-top-2 | open |
 | Cells, partition / top (synthesized, without ABC buffers) | 18,000 / 14,000 planned | 28,580 / 27,092 | channel-p7, top-p9 | over plan |
 
+Open, beyond the table: the top's ECO (`top-eco1`) brings its static drop to
+0.82% and its hold to +0.023 ns, but its new port buffers miss setup by
+1.03 ns on the scan inputs that cross the die and seven repair buffers break
+the fanout limit, so it is not taken yet (`runs/signoff_pass2.rst`). The
+front-end ports can't take a top-level buffer in this floorplan (10 um between
+the die's edge and the partitions, no row). Gate simulation from all ones
+fails on datapath registers without a reset, which needs an RTL change, with
+that failing test as its reason. The kit's extra DRC rules have not run on the top. In the partition's
+ECO, buffers added on the scan-enable tree start without parasitics; one
+`buf_1` there drives 175 fF (1.09 ns slew), which sign-off, holding
+`scan_en` constant, does not judge.
+
 The template length stays at 64 taps. It is the only length from 32 to 96 whose
 early and late halves are each one 16-cycle half-period of the dither, which a
 centred symmetric pulse needs to give zero error. The cell counts are above the
@@ -103,7 +115,7 @@ Python 3, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Results go to
 | `make xcheck` | Icarus four-state check of the control outputs after reset |
 | `make -f flow/flow.mk channel-abstract` | Builds the partition to GDS, runs its three ECO rounds and writes its views, one corner a session |
 | `make -f flow/flow.mk top-final` | Builds the top around the partition's views |
-| `make -f flow/flow.mk top-eco` | The top's ECO on its routed database (`top-eco1`), which the hand-off and `make signoff` take |
+| `make -f flow/flow.mk top-eco` | The top's ECO on its routed database (`top-eco1`); not yet taken by the hand-off or `make signoff`, see `runs/signoff_pass2.rst` |
 | `make -f flow/flow.mk handoff` | Hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and the constraints of each mode |
 | `make signoff` | Everything above from a clean checkout, the supply feed points, `signoff` on both levels and the project's own checks |
 | `make own-checks` | The own checks alone: scan shift, utilization and channel width, insertion delay and skew, flat timing, pulse width |
