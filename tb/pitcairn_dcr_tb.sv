@@ -155,6 +155,7 @@ module pitcairn_dcr_tb;
   logic core_clk = 0;
   logic cfg_clk = 0;
   logic rst_n = 1;
+  bit   reset_applied = 0;
   int   ch_high_ps [4];
   int   ch_low_ps [4];
   int   ch_start_ps [4];
@@ -506,11 +507,13 @@ module pitcairn_dcr_tb;
         end
       end
 
-      // Phase ports, unchecked until the first record of a run with two possible first frames
-      unchecked = segment >= 0 && seg_choice[segment] < 0 && channel_state[c] == S_RUNNING;
+      // Phase ports, unchecked until the first record of a run with two possible first frames.
+      // Nothing is judged before the power-on reset has been asserted, since the
+      // registers hold whatever the start state gives them until then.
+      unchecked = !reset_applied || (segment >= 0 && seg_choice[segment] < 0 && channel_state[c] == S_RUNNING);
       for (int e = 0; e < 2; e++) begin
         value = (e == 0) ? int'(fe_phase0[c]) : int'(fe_phase1[c]);
-        if (rst_n && $isunknown(e == 0 ? fe_phase0[c] : fe_phase1[c])) begin
+        if (rst_n && reset_applied && $isunknown(e == 0 ? fe_phase0[c] : fe_phase1[c])) begin
           fail($sformatf("ch%0d phase %0d unknown", c, e));
         end else if (value != seen_phase[c][e]) begin
           if (pending_valid[c][e] && value == pending_value[c][e]) begin
@@ -1783,6 +1786,7 @@ module pitcairn_dcr_tb;
     // the assertion is an edge in a two-state simulator too.
     #0.5;
     rst_n = 1'b0;
+    reset_applied = 1'b1;
     repeat (6) @(posedge cfg_clk);
     #1.3;
     rst_n = 1'b1;
