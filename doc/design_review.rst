@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before design work, by
-working concrete cases through it. Each row gives the failing case, its
+working concrete cases through it, and once more when the top's floorplan,
+pins, grid and clock trunks were designed again after the first full sign-off
+pass. Each row gives the failing case, its
 severity, the fix that the plan and the interface now carry, and the bench run
 or script that covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -202,3 +204,60 @@ Second review
      - ``test=aborts``: stops swept over 32 consecutive cfg cycles around the
        end of a search, the placement write's own edge among them, then a
        restart compared with the model from its first full frame.
+
+Review of the top's second floorplan
+------------------------------------
+
+The changed plan moves the partitions north onto a band of rows for the
+front-end port buffers, blocks every row that the grid doesn't reach, puts the
+scan ports beside their chains on the north edge, spaces the trunk repeaters
+from the double-width wire's resistance and capacitance, and balances the
+top's ``ch_clkN`` registers to the partition. The review worked the band's
+rows and pins, the drop in the band, the trunk delay, hold and setup at the
+moved scan ports and the ``ch_clk`` skew at both corners through it. The
+rows and pins (the heights add up to the 2,180 um die, 45 buffers fit in one
+row under each channel's 216 um of pins), the drop in the band (about 1.6 mV
+at most), ``core_clk`` and ``cfg_clk`` insertion (about 2.0 ns), the scan
+ports (shift setup 31 ns and hold 8 ns of margin, func 5 ns and 1.5 ns) and
+the fast corner's tracking of buffer-only branches were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The budget table planned 2.0 ns of top trunk and 2.2 ns of partition
+       tree, and the text gave the partition's register latencies as 2.75 to
+       3.33 ns. Read as the partition's own tree, channel 3 (about 1.5 ns of
+       trunk to its pin) reaches 4.86 ns against 4.6.
+     - serious
+     - The 2.75 to 3.33 ns were measured from the top's ``ch_clk0`` port, not
+       from the partition's pin. From its pin the partition's tree is 1.57 to
+       2.15 ns, so channel 3 comes to about 3.65 ns. The table and text now
+       give the partition's tree from its pin and the trunk per channel.
+     - The own ``insertion_delay_skew`` script on the routed top, with the
+       partition flat, at the slow corner.
+   * - T2
+     - The partition's registers spread 0.22 ns below their mean and 0.36 ns
+       above. Top registers balanced to that mean within half a buffer's
+       delay, with a 0.25 ns spread and a 0.20 ns early tail, start at
+       2.72 ns against the partition's earliest 2.75 ns, so the domain's skew
+       is 0.61 ns against 0.6.
+     - serious
+     - The partition's views now carry its earliest and latest register
+       latency as well as the mean, and the top's registers are balanced to
+       the middle of that range, which leaves 0.29 ns on either side.
+     - The own ``insertion_delay_skew`` script on the routed top.
+   * - T3
+     - The trunk figures took 0.10 ns of intrinsic delay for
+       ``sg13g2_buf_16`` where the library gives 0.13 ns, left out the clock
+       gate, and the budget table (1.6 + 0.8 ns) disagreed with the text.
+     - minor
+     - Figures restated from the library: 0.26 ns per mm at 800 um, 1.4 ns of
+       trunk, 0.3 ns of gate and 0.3 ns of leaf levels, about 2.0 ns in all.
+     - The own ``insertion_delay_skew`` script on the routed top.

@@ -319,7 +319,8 @@ Scan
 
 Chains are stitched by location within each clock domain, at most 600 flops
 each, 8 in each partition and 16 at the top. Chains never end on a
-synchronizer's first stage.
+synchronizer's first stage. The top's scan ports stand beside their chains
+(see Floorplan), and each of the top's own chain ports has a buffer.
 
 Size
 ----
@@ -353,6 +354,46 @@ the ties are shared. The top carries about 2,900 flip-flops of FIFO storage
 (per channel 8 x 12, 16 x 33 and 4 x 26 bits). Neither level is padded, and no
 function was cut to reach the estimates. The sign-off limits allow 36,000 and
 28,000 cells, with synthesis up to 1.5 times that.
+
+The corrected plan takes each unit at its synthesized size. Two kinds of
+logic that the estimates did not count at their real size make up most of the
+difference: storage in flip-flops (the template stores, and at the top the
+FIFO words) with its write-hold and read multiplexers, and the multipliers
+built as partial products in pipeline stages (two per tracker, four per loop
+filter).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (synthesized, without ABC buffers)
+   * - Template stores, two
+     - 8,420 (1,536 flip-flops)
+   * - Loop filters, two
+     - 7,130
+   * - Window trackers, two
+     - 6,920
+   * - Span accumulators, two
+     - 2,650
+   * - Result formatter
+     - 2,080
+   * - Sample delay, decimator, frame counter and the rest
+     - 1,350
+   * - ``dcr_channel``, corrected plan
+     - 28,600
+   * - Result FIFOs, four
+     - 12,350 (2,184 flip-flops)
+   * - Coarse searches, four
+     - 6,060
+   * - Envelope and placement FIFOs, four each
+     - 4,460
+   * - Register file
+     - 1,850
+   * - Slices (stop controller, template bridge, synchronizers), stream
+       arbiter, skid buffer and the rest
+     - 2,370
+   * - ``pitcairn_dcr``, corrected plan
+     - 27,100
 
 RTL freeze
 ----------
@@ -431,11 +472,13 @@ about 1.79 mm2 of core.
      - about 536,000 um2 of cells after the tree and 385,000 um2 of SRAM
    * - Die (frozen)
      - 4,360 x 2,180 um (2:1)
+   * - South band
+     - 12 rows, y = 7.56 to 52.92 um, for the front-end port buffers
    * - Partitions
-     - in a row at y = 10 um, x = 40 + 1,080 N um, with 40 um channels
+     - in a row at y = 58 um, x = 40 + 1,080 N um, with 40 um channels
        between them and 30 um to the west edge of the core
    * - Top strip
-     - y = 1,800 to 2,170 um
+     - rows from y = 1,825.74 to 2,169.72 um, 4,340 x 344 um
 
 Inside the partition the trackers, loop filters and decimator fill the south
 1,030 um, close to the sample and phase pins. The four SRAMs are stacked on
@@ -458,6 +501,51 @@ placed R0 with its pins facing south. The register file and the stream arbiter
 sit in the middle under the north-edge AXI pins. Clocks and reset enter at
 mid-west and run north in the west channel to the strip.
 
+Every switching port of the top has a buffer of its own. The front-end pins
+stand on the south edge straight below the partitions' own pins, and the
+south band between them holds the 45 buffers of each channel (25 inputs and
+20 phase outputs), each one right above its pin. The band's 45 um leaves the
+partitions' pins 5 um above its top row. The strip is 7.7 um lower than the
+first floorplan's, which leaves it about 44% full with the 555,000 um2 of cells
+that the top places.
+
+No cell may stand where the grid doesn't reach. The rows between the band
+and the partitions, between the partitions and the strip, and in the 30 um
+east margin beside partition 3 are blocked, since the core grid's TopMetal1
+straps stop at the partitions and none crosses the east margin. The west
+channel takes only buffers, for the clock and reset trunks. The channels
+between partitions are blocked: no net needs them, and the tree builder put
+trunk repeaters there at its Steiner points, off the real route round
+partition 0.
+
+The scan ports are on the north edge, each group beside the flops that its
+chains serve, so no chain crosses the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Centre (x, um)
+     - Chains
+   * - ``scan_in``/``scan_out`` [8N to 8N+7] and the two ``ch_clkN`` chains
+     - 945, 1,870, 2,780 and 3,860 for N = 0 to 3
+     - the partition's 8, above its own scan pins or beside the search SRAM
+       over them, and the slice's 2
+   * - the six ``core_clk`` chains [32 to 37]
+     - 500, 1,080, 1,780, 2,536, 3,300 and 3,800
+     - cut by x along the strip, one pair near the middle of each sixth
+   * - the two ``cfg_clk`` chains [38, 39]
+     - 2,435
+     - the register file, east of the AXI pins
+   * - ``scan_en``, ``test_mode``
+     - 1,928
+     - west of the AXI pins, buffered into a tree by the flow
+
+No pin stands over a search SRAM, which blocks every routing layer below
+Metal5: with the groups of channels 2 and 3 right above their SRAMs, global
+routing overflowed on 217 edges around them. Channel 1's group stands west of
+its partition's scan pins, since the AXI pins take the middle of the edge.
+
 Power
 -----
 
@@ -466,6 +554,14 @@ pins, and TopMetal1 straps, which are its supply pins. The top adds TopMetal2
 straps over everything. The static drop limit of 3% per rail is shared as 1.5%
 in the partition and 1.5% at the top, since the drops of the two levels add.
 Signals route on Metal2 to Metal5 at both levels.
+
+Every row where the top can place a cell is fed from a TopMetal1 strap of
+each supply within one strap pitch (50.4 um) of every point along it, so its
+current never runs far on a Metal1 rail. The rows that can't meet this are
+blocked in the floorplan, and the floorplan check in CI holds every placed
+database to the rule. In the first top floorplan the row above the partitions
+(y = 1,772.8 um) reached a VDD strap only in the channels, up to 554 um away,
+and the channel clock's delay buffers that stood in it dropped VDD by 4.2%.
 
 Static drop is computed from real feed points rather than from every strap.
 The top is fed at both ends of each TopMetal2 strap, where the chip's supply
@@ -484,42 +580,80 @@ Clock trees and budgets
      - Plan
    * - ``ch_clk`` insertion, pin to flop
      - 4.6 ns
-     - 2.0 ns of top trunk to the partition pin and 2.2 ns of partition tree
+     - up to 1.5 ns of top trunk to the partition pin and 2.15 ns of
+       partition tree
    * - ``core_clk`` and ``cfg_clk`` insertion
      - 2.7 ns
-     - 1.6 ns of trunk to the farthest flop and 0.8 ns of leaf levels
+     - 1.4 ns of trunk to the farthest flop, 0.3 ns of clock gate and 0.3 ns
+       of leaf levels
    * - Skew
      - 0.5 ns top, 0.6 ns ``ch_clk``
-     - 0.3 ns. Every top sink of ``ch_clkN`` but the root gate is balanced to
-       the partition's mean register latency.
+     - 0.4 ns at the top. For ``ch_clk``, the partition's own 0.58 ns, with
+       every top sink of ``ch_clkN`` but the root gate balanced to the middle
+       of the partition's register latencies.
    * - Channel reset tree
      - one cycle
      - The synchronizer's last stage sits at the partition's ``rst_n`` pin. The
        buffered tree is at most 3.0 ns at the slow corner for recovery and at
        least 0.75 ns at the fast corner for removal.
 
-The trunks run from the mid-west pins up the west channel and along the strip,
-so the farthest flops are 4.5 to 4.8 mm away. They are routed on Metal4 and
-Metal5 at double width and spacing, with ``sg13g2_buf_16`` repeaters, and their
-delay is estimated with those layers' resistance rather than the platform's
-default clock wire, which is about four times higher.
+The trunks run from the mid-west pins up the west channel and along the
+strip, so the farthest flops are about 5.4 mm of wire from the pins. They are
+routed on Metal4 and Metal5 at double width and spacing, with
+``sg13g2_buf_16`` repeaters.
+
+The repeater spacing follows from the slow corner's figures. A
+``sg13g2_buf_16`` has about 0.13 ns of intrinsic delay at a 0.1 ns input
+slew, a drive of about 0.31 kOhm (0.31 ns per pF of load) and 16 fF of input
+capacitance. Metal4 at 0.40 um, twice the minimum width, has about
+0.32 Ohm/um, half the platform's 0.63 at minimum width, and with double
+spacing about 0.2 fF/um. A repeater driving L um of trunk into the next one
+then takes
+
+  d(L) = 0.13 + 0.31 (0.0002 L + 0.016) + 0.00032 L (0.0001 L + 0.016) ns,
+
+which is 1.4 ns per mm at L = 100 um, 0.26 at 800 um and 0.20 at the
+optimum of about 2 mm. The wire's own delay is small at every spacing, so
+the repeaters' intrinsic delay sets the figure. We take 800 um, which keeps
+the slew near 0.1 ns and leaves the tree builder room to branch, for about
+30% more delay per mm than the optimum. Over 5.4 mm that is about 1.4 ns of
+trunk. The domain's clock gate adds about 0.3 ns and two levels of sink
+clusters about 0.3 ns, so the farthest ``core_clk`` and ``cfg_clk`` flops
+come to about 2.0 ns, against the 2.7 ns limit. The first top run, with
+repeaters every 100 um, had 17 buffers in series on the way to its farthest
+``core_clk`` flop and 2.94 ns of insertion.
 
 At the top the tree builder starts from ``sg13g2_buf_16`` roots with
-repeaters every 100 um, and clusters of at most 8 sinks so that the library's
-fanout limit holds. Clock wires are estimated on Metal4. Once the tree is
-built, every clock net longer than 300 um gets a rule of double width and
-spacing on Metal4 and Metal5, and global routing keeps all top clock nets on
-those two layers.
+repeaters every 800 um, and clusters of at most 8 sinks so that the library's
+fanout limit holds. Clock wires are estimated on Metal4 at minimum width,
+which is pessimistic for the trunks. Once the tree is built, every clock net
+longer than 300 um gets a rule of double width and spacing on Metal4 and
+Metal5, and global routing keeps all top clock nets on those two layers.
+
+The skew of a ``ch_clkN`` domain is the spread of the partition's own
+registers plus how far the top's registers of that clock stand outside that
+spread. The partition's routed tree (``channel-eco4``) clocks its registers
+1.57 to 2.15 ns after its pin at the slow corner, mean 1.79 ns, a spread of
+0.58 ns that sits unevenly about the mean (0.22 ns below, 0.36 ns above).
+The budget gives the partition those 0.58 ns and requires the top's
+registers to fall inside the partition's range, so they are balanced to its
+middle, which leaves room for 0.29 ns of their own spread on either side
+(0.08 to 0.25 ns in the first top run). Insertion through the partition is
+then the top's trunk to the partition pin, about 1.5 ns for channel 3, the
+farthest, plus 2.15 ns, against the 4.6 ns limit.
 
 The tree builder gives the root gate and the partition's clock pin trees of
-their own, and it reads the partition's clock latency from its Liberty view,
-so it already delays the top's ``ch_clkN`` registers towards the partition's
-mean register latency. A script then compares the mean arrival at those
-registers, and at the gated reset synchronizer, with the arrival at the
-partition pin plus the partition's mean latency (written with its views), and
-adds delay cells ahead of a register tree that arrives more than 0.1 ns
-early. In the first top run the register trees came out 0.33 to 0.46 ns late
-instead, within the 0.6 ns skew limit, so no cell was added.
+their own, and it delays the top's ``ch_clkN`` register trees with a chain of
+``sg13g2_buf_16`` delay buffers towards the partition's latency, which it
+reads from the partition's Liberty view. In the first top run those chains
+left the top's registers 0.36 to 0.68 ns after the partition's mean. A script
+run once the tree is built compares the mean arrival at those registers, and
+at the gated reset synchronizer, with the arrival at the partition pin plus
+the middle of the partition's register latencies (written with its views). It takes buffers out
+of the tree builder's chain while the registers are more than half a
+buffer's delay late, and adds ``sg13g2_buf_8`` clock buffers while they are
+that much early. Buffers rather than delay cells keep the branch tracking the
+partition's tree, which is built of buffers, across corners.
 
 Constraints
 -----------

@@ -149,24 +149,30 @@ def channel_blockages():
 
 # Top
 #
-# The die is 4,360 x 2,180 um. The partitions stand in a row at y = 10 um,
+# The die is 4,360 x 2,180 um. A band of twelve rows along the south edge
+# holds the front-end port buffers, right above the feN pins and under the
+# partitions' own front-end pins. Its rows lie under the first VSS and VDD
+# TopMetal2 straps (y = 20.16 and 45.36 um), so every row in it is fed from
+# above like the strip's. The partitions stand in a row on top of the band,
 # x = 40 + 1,080 N um, so the channels between them are 40 um wide. The
-# strip from y = 1,800 um to the core's north edge holds each channel's
-# slice and coarse search above its partition, and the register file and
-# stream arbiter in the middle, under the AXI pins.
+# strip from the partitions' north edge to the core's north edge holds each
+# channel's slice and coarse search above its partition, and the register
+# file and stream arbiter in the middle, under the AXI pins.
 TOP_DIE = (4360.0, 2180.0)
-# Rows start on a multiple of the row height, so the core starts at 7.56 um,
-# just under the partitions.
+# Rows start on a multiple of the row height, so the core starts at 7.56 um.
 TOP_CORE = (10.08, 2 * ROW_HEIGHT, snap_down(TOP_DIE[0] - 10.0, SITE_WIDTH),
             2 * ROW_HEIGHT + snap_down(TOP_DIE[1] - 10.0 - 2 * ROW_HEIGHT, ROW_HEIGHT))
+SOUTH_BAND_ROWS = 12
+SOUTH_BAND_Y1 = TOP_CORE[1] + SOUTH_BAND_ROWS * ROW_HEIGHT
 PARTITION_CHANNEL = 40.0
 PARTITION_X = [40.0 + (CHANNEL_DIE[0] + PARTITION_CHANNEL) * channel for channel in range(4)]
-PARTITION_Y = 10.0
-STRIP_Y0 = PARTITION_Y + CHANNEL_DIE[1] + 30.0
+PARTITION_Y = 58.0
+PARTITION_TOP = PARTITION_Y + CHANNEL_DIE[1]
+# First whole row of the strip, clear of the partitions' edge
+STRIP_Y0 = round(TOP_CORE[1] + ROW_HEIGHT * -(-(PARTITION_TOP + 4.0 - TOP_CORE[1]) // ROW_HEIGHT), 3)
 SEARCH_HALO = 5.0
 
 TOP_CLOCK_PORTS = ["core_clk", "cfg_clk", "ch_clk0", "ch_clk1", "ch_clk2", "ch_clk3", "rst_n"]
-TOP_SCAN_PORTS = [("scan_en", 1), ("test_mode", 1), ("scan_in", 48), ("scan_out", 48)]
 TOP_NORTH_PORTS = [
     ("s_axil_awaddr", 12), ("s_axil_awvalid", 1), ("s_axil_awready", 1),
     ("s_axil_wdata", 32), ("s_axil_wstrb", 4), ("s_axil_wvalid", 1), ("s_axil_wready", 1),
@@ -176,8 +182,26 @@ TOP_NORTH_PORTS = [
     ("m_axis_tdata", 32), ("m_axis_tvalid", 1), ("m_axis_tlast", 1), ("m_axis_tready", 1),
 ]
 TOP_CLOCK_PITCH = 10.08
-TOP_SCAN_PITCH = 2.52
 TOP_NORTH_PITCH = 2.4
+TOP_SCAN_PITCH = 2.4
+
+# Scan ports on the north edge, each beside the flops that its chain
+# serves, and clear of the search SRAMs, which nothing below Metal5 crosses.
+# A partition's chains and the top's two chains of that channel's clock sit
+# above the partition's own scan pins at the east end of its north edge,
+# beside the SRAM where it stands there; channel 1's group stands west of
+# the AXI pins, which take the middle. The top's core_clk chains are cut by x
+# across the strip, so each chain's pair sits near the middle of its sixth
+# of the die. The cfg_clk chains serve the register file, east of the AXI
+# pins, and scan_en and test_mode enter just west of them.
+SCAN_GROUP_X = [945.0, 1870.0, 2780.0, 3860.0]
+CORE_CHAIN_X = [500.0, 1080.0, 1780.0, 2536.0, 3300.0, 3800.0]
+CFG_CHAIN_X = 2435.0
+SCAN_CONTROL_X = 1928.0
+TOP_CORE_CHAINS = 6
+TOP_CFG_CHAINS = 2
+TOP_CHANNEL_CHAINS = 2
+PARTITION_CHAINS = 8
 
 
 def top_macros():
@@ -197,23 +221,46 @@ def top_macros():
     return macros
 
 
+def scan_ports():
+    # Port numbers of the top's own chains follow SCAN_CHAIN_CLOCKS in the
+    # flow settings: core_clk, then cfg_clk, then two per channel clock.
+    first_top = 4 * PARTITION_CHAINS
+    groups = []
+    for channel in range(4):
+        names = [f"scan_in[{channel * PARTITION_CHAINS + index}]" for index in range(PARTITION_CHAINS)]
+        names += [f"scan_out[{channel * PARTITION_CHAINS + index}]" for index in range(PARTITION_CHAINS)]
+        first = first_top + TOP_CORE_CHAINS + TOP_CFG_CHAINS + TOP_CHANNEL_CHAINS * channel
+        for chain in range(first, first + TOP_CHANNEL_CHAINS):
+            names += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+        groups.append((SCAN_GROUP_X[channel], names))
+    for chain, x in enumerate(CORE_CHAIN_X):
+        groups.append((x, [f"scan_in[{first_top + chain}]", f"scan_out[{first_top + chain}]"]))
+    cfg = []
+    for chain in range(first_top + TOP_CORE_CHAINS, first_top + TOP_CORE_CHAINS + TOP_CFG_CHAINS):
+        cfg += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+    groups.append((CFG_CHAIN_X, cfg))
+    groups.append((SCAN_CONTROL_X, ["scan_en", "test_mode"]))
+
+    pins = []
+    for centre, names in groups:
+        x0 = snap(centre - (len(names) - 1) * TOP_SCAN_PITCH / 2, TRACK_X)
+        pins += [(name, x, TOP_DIE[1], "north") for name, x in pin_row(names, x0, TOP_SCAN_PITCH)]
+    return pins
+
+
 def top_pins():
     width, height = TOP_DIE
     pins = []
 
-    # Clocks and reset mid-west. The scan ports are further north, level with
-    # the strip, whose chains they serve: the 40 um west channel holds the
-    # clock trunks and can't take 98 scan routes as well.
+    # Clocks and reset mid-west
     y0 = snap(height / 2 - (len(TOP_CLOCK_PORTS) - 1) * TOP_CLOCK_PITCH / 2, TRACK_Y)
     pins += [(name, 0.0, y, "west") for name, y in pin_row(TOP_CLOCK_PORTS, y0, TOP_CLOCK_PITCH)]
-    scan = [name for port, count in TOP_SCAN_PORTS for name in bits(port, count)]
-    y0 = snap(STRIP_Y0 + 20.0, TRACK_Y)
-    pins += [(name, 0.0, y, "west") for name, y in pin_row(scan, y0, TOP_SCAN_PITCH)]
 
     # AXI4-Lite and AXI4-Stream mid-north
     north = [name for port, count in TOP_NORTH_PORTS for name in bits(port, count)]
     x0 = snap(width / 2 - (len(north) - 1) * TOP_NORTH_PITCH / 2, TRACK_X)
     pins += [(name, x, height, "north") for name, x in pin_row(north, x0, TOP_NORTH_PITCH)]
+    pins += scan_ports()
 
     # Front-end pins straight below the partitions' own, in channel order
     for channel in range(4):
@@ -230,15 +277,25 @@ def top_blockages():
     for name, x, y, _ in top_macros():
         if name.startswith("u_search"):
             hard.append((x - SEARCH_HALO, y - SEARCH_HALO, x + width + SEARCH_HALO, min(y + height + SEARCH_HALO, core_y1)))
-    # Only buffers below the strip: the west channel with the clock trunks,
-    # the channels between partitions, the east margin and the band above
-    # the partitions.
-    partition_top = PARTITION_Y + CHANNEL_DIE[1]
-    edges = [core_x0] + [x for channel in range(4) for x in (PARTITION_X[channel], PARTITION_X[channel] + CHANNEL_DIE[0])] + [core_x1]
-    for left, right in zip(edges[0::2], edges[1::2]):
-        soft.append((left, core_y0, right, STRIP_Y0))
-    for channel in range(4):
-        soft.append((PARTITION_X[channel], partition_top, PARTITION_X[channel] + CHANNEL_DIE[0], STRIP_Y0))
+
+    # No cell in the part rows between the south band and the partitions, nor
+    # between the partitions and the strip: the core grid's TopMetal1 straps
+    # stop at the partitions, so those rows have no feed of their own. The
+    # east margin, 30 um between partition 3 and the core edge, has no
+    # TopMetal1 strap at all.
+    for x in PARTITION_X:
+        hard.append((x, SOUTH_BAND_Y1, x + CHANNEL_DIE[0], PARTITION_Y))
+        hard.append((x, PARTITION_TOP, x + CHANNEL_DIE[0], STRIP_Y0))
+    hard.append((PARTITION_X[-1] + CHANNEL_DIE[0], SOUTH_BAND_Y1, core_x1, STRIP_Y0))
+
+    # Only buffers in the west channel, which carries the clock and reset
+    # trunks from the mid-west pins to the strip. Nothing is placed in the
+    # channels between partitions: no net needs them, and the tree builder
+    # put trunk repeaters there at its Steiner points, half a millimetre off
+    # the route round partition 0.
+    soft.append((core_x0, SOUTH_BAND_Y1, PARTITION_X[0], STRIP_Y0))
+    for channel in range(3):
+        hard.append((PARTITION_X[channel] + CHANNEL_DIE[0], SOUTH_BAND_Y1, PARTITION_X[channel + 1], STRIP_Y0))
     return hard, soft
 
 

@@ -97,23 +97,34 @@ channel-final: channel-route
 
 # Timing ECO on the routed partition, as a variant of its own; the links
 # name the result that the views and sign-off read
-ECO_VARIANT ?= eco4
+ECO_VARIANT ?= eco6
 ECO_SETTINGS ?=
 ECO_INPUT ?= $(CHANNEL_RESULTS)
 CHANNEL_ECO = $(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/$(ECO_VARIANT)
 PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-# Three rounds: the second mends what the first round's new wires broke.
+# Five rounds: the second mends what the first round's new wires broke.
 # The third keeps 0.3 ns of setup where sign-off's extraction (12% more
 # capacitance at the slow corner) took 0.27 ns from the flow's slack, makes
 # delay cells on those paths smaller where hold allows, holds capacitance
 # 20% under the limit, buffers ports again after hold repair, and repairs
-# antennas after its reroute.
+# antennas after its reroute. The fourth keeps those settings, moves every
+# SRAM capture register that stands more than 25 um from its macro pin next
+# to the pin, and repairs slew and capacitance on a global route of the
+# edited nets instead of on the previous round's SPEF. The fifth repairs
+# setup and capacitance on the fourth's extraction, where the moved
+# registers' nets and the new buffers have parasitics of their own.
 ECO_ROUND4 = ECO_SETUP_MARGIN=0.3 ECO_TRIM_MARGIN=0.3 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1
+ECO_ROUND5 = $(ECO_ROUND4) ECO_CAPTURE_DISTANCE=25 ECO_ROUTE_ESTIMATE=1
+ECO_ROUND6 = $(ECO_ROUND4) ECO_ROUTE_ESTIMATE=1
 channel-eco: channel-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_RESULTS) ECO_VARIANT=eco2
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco2 ECO_VARIANT=eco3
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco3 ECO_VARIANT=eco4 \
 	  ECO_SETTINGS="$(ECO_ROUND4)"
+	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco4 ECO_VARIANT=eco5 \
+	  ECO_SETTINGS="$(ECO_ROUND5)"
+	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco5 ECO_VARIANT=eco6 \
+	  ECO_SETTINGS="$(ECO_ROUND6)"
 
 # One ECO round on a routed level, as a variant of its own, and the links
 # to its result: $(call eco_round,SETTINGS,INPUT,OUTPUT,SDC,SLOW_LIBS,
@@ -179,21 +190,17 @@ top-final: top-route
 	ln -sfn $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/6_final.odb
 	ln -sfn $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 
-# Timing, electrical and supply ECO on the routed top, with the same script
-# as the partition's: port buffers (the flow keeps DONT_BUFFER_PORTS, and
-# sign-off wants a buffer at each port), slew and capacitance 20% under the
-# limits, hold with the scan inputs, and no clock cell in the rows above the
-# partitions (flow/scripts/top_supply_keepout.tcl). The front-end ports get
-# no buffer: they stand 10 um below the partitions' own pins, with no row
-# between, and their buffers overflowed global routing along the die's
-# south edge. The whole top is routed again after the edits. Its result
-# (top-eco1) missed setup at the scan inputs and the fanout limit, so the
-# hand-off and sign-off still take the top's routed database (top-final);
-# this target links build/pitcairn_dcr/6_final.* to the ECO's result.
+# Timing and electrical ECO on the routed top, with the same script as the
+# partition's: slew and capacitance 20% under the limits and hold, with the
+# whole top routed again after the edits. The flow buffers every port before
+# placement now, so the ECO's port step is off (every port skipped), and the
+# floorplan blocks the rows that the grid doesn't reach, so the ECO needs no
+# placement rules of its own. This target links build/pitcairn_dcr/6_final.*
+# to the ECO's result.
 TOP_ECO_VARIANT = eco
 TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 ECO_SRAM_BUFFERS=0 \
-  ECO_FULL_REROUTE=1 ECO_PORT_SKIP=fe* ECO_KEEPOUT_TCL=$(FLOW_DIR)/scripts/top_supply_keepout.tcl
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_SRAM_BUFFERS=0 \
+  ECO_FULL_REROUTE=1 ECO_PORT_SKIP=*
 top-eco: top-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk top-eco-step
 

@@ -243,6 +243,63 @@ def check_supplies(block, level, macro_boxes, dbu):
                 if open_pins <= 5:
                     failures.append(f"grid: {inst.getName()}/{iterm.getMTerm().getName()} is open")
     check(open_pins == 0, f"grid: {open_pins} supply pins open")
+    if level == "pitcairn_dcr":
+        check_row_feeds(block, dbu)
+
+
+# A row is fed from the TopMetal1 straps that cross its rail. No point of a
+# row where the top can place a cell may lie further than one strap pitch
+# from a strap of each supply, or its drop runs along the Metal1 rail.
+ROW_FEED_MAX = 50.4
+
+
+def check_row_feeds(block, dbu):
+    straps = {"VDD": [], "VSS": []}
+    rails = {"VDD": set(), "VSS": set()}
+    for name in straps:
+        for wire in block.findNet(name).getSWires():
+            for shape in wire.getWires():
+                if shape.isVia():
+                    continue
+                layer = shape.getTechLayer().getName()
+                box = box_um(shape, dbu)
+                if layer == "TopMetal1":
+                    straps[name].append(((box[0] + box[2]) / 2, box[1], box[3]))
+                elif layer == "Metal1":
+                    rails[name].add(round((box[1] + box[3]) / 2, 2))
+    blocked = [box_um(inst.getBBox(), dbu) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    blocked += [box_um(b.getBBox(), dbu) for b in block.getBlockages() if not b.isSoft()]
+    unfed = 0
+    for row in block.getRows():
+        x0, y0, x1, y1 = box_um(row.getBBox(), dbu)
+        cuts = sorted((max(b[0], x0), min(b[2], x1)) for b in blocked
+                      if b[1] < y1 - 1e-6 and b[3] > y0 + 1e-6 and b[0] < x1 and b[2] > x0)
+        free, x = [], x0
+        for start, end in cuts:
+            if start > x + 1e-6:
+                free.append((x, start))
+            x = max(x, end)
+        if x < x1 - 1e-6:
+            free.append((x, x1))
+        for name in straps:
+            rail = [y for y in (round(y0, 2), round(y1, 2)) if y in rails[name]]
+            for start, end in free:
+                if not rail:
+                    distance = float("inf")
+                else:
+                    xs = sorted(x for x, bottom, top in straps[name]
+                                if bottom <= rail[0] + 0.01 and top >= rail[0] - 0.01 and start - ROW_FEED_MAX <= x <= end + ROW_FEED_MAX)
+                    if not xs:
+                        distance = float("inf")
+                    else:
+                        gaps = [(b - a) / 2 for a, b in zip(xs, xs[1:])]
+                        distance = max([xs[0] - start, end - xs[-1], 0.0] + gaps)
+                if distance > ROW_FEED_MAX:
+                    unfed += 1
+                    if unfed <= 5:
+                        failures.append(f"grid: row at y = {y0:.2f} um, x = {start:.2f} to {end:.2f}, "
+                                        f"is {distance:.1f} um from a {name} strap")
+    check(unfed == 0, f"grid: {unfed} row segments without a strap of each supply within {ROW_FEED_MAX} um")
 
 
 def clock_root(iterm):
@@ -409,4 +466,5 @@ def main():
     sys.exit(1 if failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -60,11 +60,13 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.55
 
-# The front-end pins sit 10 um below the partitions' own, and the AXI pins
-# right above the register file, so the flow places no port buffers. The
-# ECO on the routed top (top-eco in flow/flow.mk) buffers the other ports;
-# sign-off's electrical check wants a buffer at every port.
-export DONT_BUFFER_PORTS = 1
+# Every switching port gets a buffer before global placement, so that
+# placement and repair see it. The front-end buffers land in the south band
+# of rows under the partitions. The top's own scan chains are stitched after
+# that, so the stitching script buffers their ports.
+export DONT_BUFFER_PORTS = 0
+export SCAN_PORT_BUFFERS = 1
+export SCAN_STITCH_BY_X = 1
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_OFFSET = 32
 # Clock of each chain in port order, as the constraints time them
@@ -73,19 +75,27 @@ export SCAN_OUT_GATE = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
+# Sign-off extracts with 12% more capacitance at the slow corner and 12%
+# less at the fast one, and a hold margin of 0.05 ns left a scan input
+# 0.051 ns short there (top-r1).
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree
 #
 # CTS_ARGS replaces the flow's own tree settings, so clusters of 8 and the
 # buffer distance are repeated here. The root and trunk repeaters are
-# sg13g2_buf_16; the trunk rule is assigned after the tree is built.
+# sg13g2_buf_16, 800 um apart on the double-width Metal4 and Metal5 trunk
+# rule, which is assigned after the tree is built. The spacing is derived in
+# the plan's clock section: at 100 um the core_clk trunk had 17 buffers in
+# series and 2.94 ns of insertion (top-r1).
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 800
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 8 -distance_between_buffers 100 \
+  -sink_clustering_size 8 -distance_between_buffers 800 \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_wires.tcl

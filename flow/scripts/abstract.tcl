@@ -25,18 +25,24 @@ if { [info exists ::env(ABSTRACT_SPEF)] && [file exists $::env(ABSTRACT_SPEF)] }
   estimate_parasitics -placement
 }
 
-# Mean register clock latency, which the top balances its own ch_clk sinks to
+# Register clock latency: mean, count, earliest and latest. The top
+# balances its own ch_clk sinks to the middle of that range.
 if { $::clock_tree_built } {
   set total 0.0
   set count 0
+  set earliest 1e9
+  set latest -1e9
   foreach pin [get_pins -hierarchical */CLK] {
     if { ![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]] } {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      set arrival [get_property $pin arrival_max_rise]
+      set total [expr {$total + $arrival}]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
       incr count
     }
   }
   set channel [open $::env(ABSTRACT_DIR)/${name}_latency_$corner.txt w]
-  puts $channel [format "%.4f %d" [expr {$total / $count}] $count]
+  puts $channel [format "%.4f %d %.4f %.4f" [expr {$total / $count}] $count $earliest $latest]
   close $channel
 }
 

@@ -15,7 +15,10 @@
 # ECO_PORTS_AFTER_REPAIR, which buffers the ports again after hold repair;
 # ECO_SRAM_BUFFERS (1 by default), the buffers at far macro inputs below;
 # ECO_PORT_SKIP, a pattern of ports that get no buffer;
-# and ECO_KEEPOUT_TCL, a level's own placement rules for the ECO.
+# ECO_KEEPOUT_TCL, a level's own placement rules for the ECO;
+# ECO_CAPTURE_DISTANCE, in um, beyond which a register on a macro output is
+# moved next to the pin; and ECO_ROUTE_ESTIMATE, which repairs slew and
+# capacitance again on a global route of the edited nets.
 proc eco_setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
@@ -54,12 +57,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+proc touched_nets { block before } {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
 remove_fillers
 # ECO_FULL_REROUTE routes the whole level again after the edits. At the top,
 # the incremental global route of the edited nets had not ended after 45
 # minutes in three tries, while the flow's whole global route takes under a
 # minute there.
 set full_reroute [eco_setting ECO_FULL_REROUTE 0]
+set route_estimate [eco_setting ECO_ROUTE_ESTIMATE 0]
 if { !$full_reroute } {
   global_route -start_incremental
 }
@@ -116,6 +137,175 @@ buffer_ports $block
 # sign-off extracts 12% more at the slow corner.
 set_max_capacitance 0.25 [current_design]
 repair_design -slew_margin $cap_margin -cap_margin $cap_margin
+
+# Registers on macro outputs
+# The plan registers every SRAM output at its pin, but placement left some
+# capture registers up to 220 um away, where the macro's own output drives
+# the wire (64 fF limit). Each is moved to the nearest free row site beside
+# its pin, and the wire moves to the register's output.
+proc pin_offset { mterm orient } {
+  set master [$mterm getMaster]
+  set box [$mterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if { $orient in {MY R180} } {
+    set x [expr {[$master getWidth] - $x}]
+  }
+  if { $orient in {MX R180} } {
+    set y [expr {[$master getHeight] - $y}]
+  }
+  return [list $x $y]
+}
+
+proc free_gaps { segments used } {
+  set gaps {}
+  foreach segment $segments {
+    lassign $segment start end
+    foreach interval [lsort -integer -index 0 $used] {
+      lassign $interval low high
+      if { $high <= $start || $low >= $end } {
+        continue
+      }
+      if { $low > $start } {
+        lappend gaps [list $start $low]
+      }
+      set start [expr {max($start, $high)}]
+    }
+    if { $end > $start } {
+      lappend gaps [list $start $end]
+    }
+  }
+  return $gaps
+}
+
+proc move_capture_registers { block distance } {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($distance * $dbu)}]
+  set reach [expr {150 * $dbu}]
+
+  set registers [dict create]
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+  }
+
+  # Row segments and the intervals that cells and blockages take in each row
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set used [dict create]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    lappend boxes [$inst getBBox]
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set row_ys [lsort -integer [dict keys $segments]]
+  foreach box $boxes {
+    set index [expr {max(0, [lsearch -bisect -integer $row_ys [expr {[$box yMin] - $row_height + 1}]])}]
+    foreach row_y [lrange $row_ys $index end] {
+      if { $row_y >= [$box yMax] } {
+        break
+      }
+      if { $row_y + $row_height > [$box yMin] } {
+        dict lappend used $row_y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  # Farthest first. A register moves only to a site within the distance or
+  # at half its old distance, so that near misses keep their wires.
+  set candidates {}
+  foreach macro [$block getInsts] {
+    if { ![[$macro getMaster] isBlock] } {
+      continue
+    }
+    foreach output [$macro getITerms] {
+      set net [$output getNet]
+      if { ![$output isOutputSignal] || $net == "NULL" } {
+        continue
+      }
+      lassign [$output getAvgXY] found pin_x pin_y
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if { $inst == $macro || ![dict exists $registers [$inst getName]] || [$inst isFixed] } {
+          continue
+        }
+        lassign [$load getAvgXY] found load_x load_y
+        set before [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+        if { $before > $limit } {
+          lappend candidates [list $before $load $output $pin_x $pin_y]
+        }
+      }
+    }
+  }
+
+  set moved 0
+  foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+    lassign $candidate before load output pin_x pin_y
+    set inst [$load getInst]
+    set pin_name [[$output getInst] getName]/[[$output getMTerm] getName]
+    set width [[$inst getMaster] getWidth]
+    set old_box [$inst getBBox]
+    set old_interval [list [$old_box xMin] [$old_box xMax]]
+    set best {}
+    dict for {row_y row_segments} $segments {
+      if { abs($row_y - $pin_y) > $reach } {
+        continue
+      }
+      set orient [lindex $row_segments 0 2]
+      lassign [pin_offset [$load getMTerm] $orient] offset_x offset_y
+      set row_used {}
+      if { [dict exists $used $row_y] } {
+        set row_used [dict get $used $row_y]
+      }
+      if { $row_y == [$old_box yMin] } {
+        set row_used [lsearch -exact -all -inline -not $row_used $old_interval]
+      }
+      foreach gap [free_gaps $row_segments $row_used] {
+        lassign $gap low high
+        if { $high - $low < $width } {
+          continue
+        }
+        set x [expr {min(max($pin_x - $offset_x, $low), $high - $width)}]
+        set origin [lindex $row_segments 0 0]
+        set x [expr {$origin + ($x - $origin) / $site_width * $site_width}]
+        if { $x < $low } {
+          incr x $site_width
+        }
+        set cost [expr {abs($x + $offset_x - $pin_x) + abs($row_y + $offset_y - $pin_y)}]
+        if { $best eq "" || $cost < [lindex $best 0] } {
+          set best [list $cost $x $row_y $orient]
+        }
+      }
+    }
+    if { $best eq "" || ([lindex $best 0] > $limit && 2 * [lindex $best 0] > $before) } {
+      utl::warn FLW 12 [format "No free site nearer %s than %.1f um for %s." $pin_name \
+        [expr {$before / double($dbu)}] [$inst getName]]
+      continue
+    }
+    lassign $best cost x y orient
+    dict set used [$old_box yMin] [lsearch -exact -all -inline -not [dict get $used [$old_box yMin]] $old_interval]
+    dict lappend used $y [list $x [expr {$x + $width}]]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 11 [format "%s moved to %.1f um from %s (was %.1f um)." [$inst getName] \
+      [expr {$cost / double($dbu)}] $pin_name [expr {$before / double($dbu)}]]
+    incr moved
+  }
+  utl::info FLW 13 "$moved capture registers moved next to their macro pins."
+}
+
+set capture_distance [eco_setting ECO_CAPTURE_DISTANCE ""]
+if { $capture_distance ne "" } {
+  move_capture_registers $block $capture_distance
+}
+
 
 # SRAM inputs whose driver stands more than 150 um away get a buffer at
 # their pins. Left to repair_design, the read addresses, which come round the
@@ -203,6 +393,69 @@ repair_timing -hold -hold_margin 0.1 -verbose
 if { [eco_setting ECO_PORTS_AFTER_REPAIR 0] } {
   buffer_ports $block
 }
+
+# Weak drivers on long extracted wires
+# repair_design judges a net by its Steiner tree, which on this partition
+# can read half the extracted wire, so a buf_1 fanning out 380 um across
+# both spans kept 278 fF. A buffer or inverter of size 1 whose
+# extracted load is over its library limit (0.3 pF) less the margin takes
+# size 2. Nets that this round edited have no valid SPEF and are left to the
+# repair below.
+proc size_weak_drivers { block before margin } {
+  set edited [touched_nets $block $before]
+  set limit [expr {0.3e-12 * (1 - $margin / 100.0)}]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(sg13g2_(buf|inv))_1$} $master -> base] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $edited [$net getName]] } {
+        continue
+      }
+      set load [[get_nets -of_objects [get_pins [sta_pin_name $iterm]]] capacitance [sta::cmd_scene] max]
+      if { $load > $limit } {
+        replace_cell [get_cells [$inst getName]] ${base}_2
+        utl::info FLW 14 [format "%s (%s) drives %.0f fF: %s_2." [$inst getName] $master [expr {$load * 1e15}] $base]
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 15 "$resized weak drivers resized."
+}
+
+# Slew and capacitance on a global route of the edited nets
+# The nets that a round creates or moves have no extracted parasitics, so
+# repair on the SPEF sized their drivers on pin loads alone (a buf_1 on the
+# scan enable tree came out at 175 fF). They are routed globally here and
+# the design is repaired again on estimates from that route. Timing repair
+# stays above on the SPEF, because the global route estimate was up to 0.7
+# ns off. The resizer builds its buffer trees from Steiner trees here, since
+# the routes of unedited nets come from the database's guides, which miss
+# pins on some nets, and it stops on those (RSZ-0074).
+if { $route_estimate } {
+  size_weak_drivers $block $before $cap_margin
+  dict for {name net} [touched_nets $block $before] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  if { $full_reroute } {
+    global_route -congestion_iterations 30
+  } else {
+    global_route -end_incremental
+  }
+  estimate_parasitics -global_routing
+  est::set_parasitics_src placement
+  if { !$full_reroute } {
+    global_route -start_incremental
+  }
+  repair_design -slew_margin $cap_margin -cap_margin $cap_margin
+}
+
 # A level's own placement rules for the ECO (ECO_KEEPOUT_TCL): it defines
 # release_supply_keepout, which undoes them after placement
 if { [eco_setting ECO_KEEPOUT_TCL ""] ne "" } {
@@ -215,19 +468,7 @@ if { [eco_setting ECO_KEEPOUT_TCL ""] ne "" } {
 check_placement
 
 # New, moved and resized cells lose the wires of every net on them
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [touched_nets $block $before]
 if { $full_reroute } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {

@@ -27,8 +27,16 @@ foreach inst [$block getInsts] {
       continue
     }
     if { [$iterm isInputSignal] } {
+      # Just outside the partition's edge, below it for the front-end pins
       lassign [$iterm getAvgXY] found x y
-      add_diode $block $diode $net $x [expr {$y + 2 * [$block getDbUnitsPerMicron]}]
+      set box [$inst getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      if { $y - [$box yMin] < [$box yMax] - $y } {
+        set y [expr {[$box yMin] - 8 * $dbu}]
+      } else {
+        set y [expr {[$box yMax] + 2 * $dbu}]
+      }
+      add_diode $block $diode $net $x $y
     } else {
       foreach load [$net getITerms] {
         if { [$load isInputSignal] && [$load getInst] != $inst } {

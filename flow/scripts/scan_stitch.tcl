@@ -42,8 +42,26 @@ proc scan_connect { inst pin net } {
   $iterm connect $net
 }
 
+proc port_site { block bterm } {
+  # A spot just inside the core next to a port
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 4000)}]
+  return [list $x $y]
+}
+
+proc place_at_port { block inst bterm } {
+  $inst setLocation {*}[port_site $block $bterm]
+  $inst setPlacementStatus PLACED
+}
+
 set block [ord::get_db_block]
 set max_length 600
+# The top buffers its own chains' ports, which the flow's port buffering
+# can't see since they are stitched after it.
+set port_buffers [expr {[info exists ::env(SCAN_PORT_BUFFERS)] && $::env(SCAN_PORT_BUFFERS)}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set chain_count $::env(SCAN_CHAINS)
 set first_port $::env(SCAN_CHAIN_OFFSET)
 
@@ -120,11 +138,22 @@ foreach domain [lsort -unique $chain_clocks] {
   set area [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
                      * ([tcl::mathfunc::max {*}$ys] - $y_min))}]
   set band [expr {max(1000.0, sqrt($area / [llength $list]))}]
+  # The top's strip is one long row of logic, 4.3 mm by 0.34 mm, with its
+  # chains' ports along the north edge by x. Rows across it would send every
+  # chain over the whole die, so there the serpentine runs in columns and
+  # each chain covers one stretch of the strip.
+  set by_columns [expr {[info exists ::env(SCAN_STITCH_BY_X)] && $::env(SCAN_STITCH_BY_X)}]
+  set x_min [tcl::mathfunc::min {*}$xs]
   set keyed {}
   foreach unit $list {
     lassign $unit x y
-    set row [expr {int(($y - $y_min) / $band)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+    if { $by_columns } {
+      set row [expr {int(($x - $x_min) / $band)}]
+      lappend keyed [list $row [expr {$row % 2 ? -$y : $y}] $unit]
+    } else {
+      set row [expr {int(($y - $y_min) / $band)}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+    }
   }
   set order [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
 
@@ -142,7 +171,15 @@ foreach domain [lsort -unique $chain_clocks] {
       incr next
     }
 
-    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set net [$scan_in getNet]
+    if { $port_buffers } {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+      place_at_port $block $buffer $scan_in
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_$port"]
+      [$buffer findITerm X] connect $net
+    }
     foreach inst $members {
       scan_connect $inst SCE $scan_enable
       scan_connect $inst SCD $net
@@ -155,16 +192,18 @@ foreach domain [lsort -unique $chain_clocks] {
     if { $::env(SCAN_OUT_GATE) } {
       # The gate sits at the port, so that it drives no long wire
       set gate [odb::dbInst_create $block $and_master "scan_out_gate_$port"]
-      set pin_box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
-      set core [$block getCoreArea]
-      set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}]
-      set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 4000)}]
-      $gate setLocation $x $y
-      $gate setPlacementStatus PLACED
+      place_at_port $block $gate [$block findBTerm "scan_out\[$port\]"]
       [$gate findITerm A] connect $net
       [$gate findITerm B] connect $test_mode
       set net [odb::dbNet_create $block "scan_out_$port"]
       [$gate findITerm X] connect $net
+    }
+    if { $port_buffers } {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
+      place_at_port $block $buffer [$block findBTerm "scan_out\[$port\]"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_out_buffered_$port"]
+      [$buffer findITerm X] connect $net
     }
     [$block findBTerm "scan_out\[$port\]"] connect $net
 

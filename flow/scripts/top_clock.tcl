@@ -56,14 +56,26 @@ utl::info FLW 2 "Clock trunk rule on $trunks nets."
 #
 # Each partition's registers are clocked through the root gate and the
 # partition's own tree, about 2 ns after the top's ch_clkN registers would
-# be. Every top sink of ch_clkN except the root gate is delayed to the
-# partition's mean register latency, so that the ports between them need no
-# hold buffers.
+# be. The tree builder balances the top's registers against the partition's
+# pin with a chain of delay buffers, which in top-r1 left them 0.36 to
+# 0.68 ns after the partition's mean register latency. Every top sink
+# of ch_clkN except the root gate is brought to the middle of the
+# partition's register latencies, so that the skew across the boundary is the
+# partition's own spread.
 set latency_file $::env(CHANNEL_VIEWS)/dcr_channel_latency_slow.txt
 if { ![file exists $latency_file] } {
   utl::error FLW 3 "$latency_file is missing: the partition's views are written after its clock tree."
 }
-set channel_latency [lindex [read [open $latency_file]] 0]
+# The partition's registers spread unevenly about their mean (0.22 ns below
+# and 0.36 ns above it in channel-eco4), so the top's registers are brought
+# to the middle of that range, where their own spread fits inside it.
+set latency [read [open $latency_file]]
+if { [llength $latency] >= 4 } {
+  set channel_latency [expr {([lindex $latency 2] + [lindex $latency 3]) / 2.0}]
+} else {
+  set channel_latency [lindex $latency 0]
+}
+utl::info FLW 11 [format "Partition register latency %s, top target %.3f ns after the pin." $latency $channel_latency]
 
 proc clock_loads { net } {
   # Register clock pins behind a net, through buffers and delay cells
@@ -115,11 +127,42 @@ proc branch_net { net } {
   return $net
 }
 
-proc delay_to { block net avoid target name } {
-  # Every load of the net whose registers don't include the avoided pin gets
-  # delay cells ahead of it until those registers reach the target on
-  # average.
+proc unbuffer { block inst } {
+  # Loads of a buffer's output go back to its input net, and the buffer goes
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc chain_buffers { inst pattern } {
+  # The tree builder's delay buffers in series from an instance on
+  set found {}
+  while { [string match $pattern [$inst getName]] } {
+    lappend found $inst
+    set loads [input_iterms [[$inst findITerm X] getNet]]
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+  }
+  return $found
+}
+
+proc balance_to { block net avoid target name } {
+  # Every load of the net whose registers don't include the avoided pin is
+  # brought to the target on average: the tree builder's own delay buffers
+  # ahead of it are taken out while the registers are late, and clock
+  # buffers are added while they are early. Buffers rather than delay cells
+  # keep the branch tracking the partition's tree across corners.
   set dbu [$block getDbUnitsPerMicron]
+  set step 0.1
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] || $iterm == $avoid } {
       continue
@@ -132,25 +175,25 @@ proc delay_to { block net avoid target name } {
     if { [lsearch -exact $loads $avoid] >= 0 } {
       continue
     }
-    set location [lmap value [[$iterm getInst] getLocation] {expr {$value / double($dbu)}}]
-    set cells 0
-    while { [set gap [expr {$target - [mean_arrival $loads]}]] > 0.1 && $cells < 24 } {
-      # Coarse steps first, then finer ones
-      if { $gap > 0.9 } {
-        set cell sg13g2_dlygate4sd3_1
-      } elseif { $gap > 0.35 } {
-        set cell sg13g2_dlygate4sd1_1
-      } else {
-        set cell sg13g2_buf_2
-      }
-      insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] \
-        -load_pins [sta_pin $iterm] -location $location \
-        -buffer_name ${name}_delay$cells -net_name ${name}_delay${cells}_net
+    set removed 0
+    set added 0
+    set chain [chain_buffers [$iterm getInst] delaybuf_*]
+    while { [mean_arrival $loads] > $target + $step / 2 && [llength $chain] > 0 } {
+      unbuffer $block [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
       estimate_parasitics -placement
-      incr cells
+      incr removed
     }
-    utl::info FLW 4 [format "%s: %d delay cells, %d registers at %.3f ns against %.3f ns" \
-      $name $cells [llength $loads] [mean_arrival $loads] $target]
+    set location [lmap value [[$iterm getInst] getLocation] {expr {$value / double($dbu)}}]
+    while { $removed == 0 && [mean_arrival $loads] < $target - $step / 2 && $added < 24 } {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] \
+        -load_pins [sta_pin $iterm] -location $location \
+        -buffer_name ${name}_balance$added -net_name ${name}_balance${added}_net
+      estimate_parasitics -placement
+      incr added
+    }
+    utl::info FLW 4 [format "%s: %d delay buffers removed, %d clock buffers added, %d registers at %.3f ns against %.3f ns" \
+      $name $removed $added [llength $loads] [mean_arrival $loads] $target]
   }
 }
 
@@ -163,9 +206,9 @@ for { set channel 0 } { $channel < 4 } { incr channel } {
   set target [expr {[get_property [sta_pin $partition_clock] arrival_max_rise] + $channel_latency}]
 
   set root [branch_net [[$block findBTerm ch_clk$channel] getNet]]
-  delay_to $block $root [$gate findITerm CLK] $target ch${channel}_free_clock
+  balance_to $block $root [$gate findITerm CLK] $target ch${channel}_free_clock
   set root [branch_net [[$gate findITerm GCLK] getNet]]
-  delay_to $block $root $partition_clock $target ch${channel}_gated_clock
+  balance_to $block $root $partition_clock $target ch${channel}_gated_clock
 }
 
 source [file dirname [info script]]/post_cts.tcl
