@@ -97,12 +97,12 @@ channel-final: channel-route
 
 # Timing ECO on the routed partition, as a variant of its own; the links
 # name the result that the views and sign-off read
-ECO_VARIANT ?= eco6
+ECO_VARIANT ?= eco7
 ECO_SETTINGS ?=
 ECO_INPUT ?= $(CHANNEL_RESULTS)
 CHANNEL_ECO = $(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/$(ECO_VARIANT)
 PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-# Five rounds: the second mends what the first round's new wires broke.
+# Six rounds: the second mends what the first round's new wires broke.
 # The third keeps 0.3 ns of setup where sign-off's extraction (12% more
 # capacitance at the slow corner) took 0.27 ns from the flow's slack, makes
 # delay cells on those paths smaller where hold allows, holds capacitance
@@ -112,10 +112,14 @@ PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 # to the pin, and repairs slew and capacitance on a global route of the
 # edited nets instead of on the previous round's SPEF. The fifth repairs
 # setup and capacitance on the fourth's extraction, where the moved
-# registers' nets and the new buffers have parasitics of their own.
+# registers' nets and the new buffers have parasitics of their own. The
+# sixth keeps 0.45 ns of setup: on the fifth's result sign-off read the
+# tracker's tap select 0.34 ns worse than the flow, a chain of buf_1 cells
+# whose loads its extraction puts 12% higher.
 ECO_ROUND4 = ECO_SETUP_MARGIN=0.3 ECO_TRIM_MARGIN=0.3 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1
 ECO_ROUND5 = $(ECO_ROUND4) ECO_CAPTURE_DISTANCE=25 ECO_ROUTE_ESTIMATE=1
 ECO_ROUND6 = $(ECO_ROUND4) ECO_ROUTE_ESTIMATE=1
+ECO_ROUND7 = ECO_SETUP_MARGIN=0.45 ECO_TRIM_MARGIN=0.45 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 ECO_ROUTE_ESTIMATE=1
 channel-eco: channel-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_RESULTS) ECO_VARIANT=eco2
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco2 ECO_VARIANT=eco3
@@ -125,6 +129,8 @@ channel-eco: channel-final
 	  ECO_SETTINGS="$(ECO_ROUND5)"
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco5 ECO_VARIANT=eco6 \
 	  ECO_SETTINGS="$(ECO_ROUND6)"
+	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco6 ECO_VARIANT=eco7 \
+	  ECO_SETTINGS="$(ECO_ROUND7)"
 
 # One ECO round on a routed level, as a variant of its own, and the links
 # to its result: $(call eco_round,SETTINGS,INPUT,OUTPUT,SDC,SLOW_LIBS,
