@@ -197,8 +197,10 @@ top-final: top-route
 	ln -sfn $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 
 # Timing and electrical ECO on the routed top, with the same script as the
-# partition's: slew and capacitance 20% under the limits and hold, with the
-# whole top routed again after the edits. The flow buffers every port before
+# partition's: clock buffers split to the fanout limit of 8 (the tree
+# builder left ten upper-level nodes with 16 loads), slew and capacitance
+# 20% under the limits, and hold, with the whole top routed again after the
+# edits. The flow buffers every port before
 # placement now, so the ECO's port step is off (every port skipped), and the
 # floorplan blocks the rows that the grid doesn't reach, so the ECO needs no
 # placement rules of its own. This target links build/pitcairn_dcr/6_final.*
@@ -206,7 +208,7 @@ top-final: top-route
 TOP_ECO_VARIANT = eco
 TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_SRAM_BUFFERS=0 \
-  ECO_FULL_REROUTE=1 ECO_PORT_SKIP=*
+  ECO_FULL_REROUTE=1 ECO_PORT_SKIP=* ECO_CLOCK_FANOUT=8
 top-eco: top-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk top-eco-step
 

@@ -3,13 +3,14 @@ Runs
 
 Each run is named by level and stage: ``channel-p3`` is the third placement
 of the partition, ``channel-r1`` its first clock tree and route, ``channel-s1``
-and ``channel-s2`` the two outline runs, ``channel-eco1`` to ``channel-eco4``
-the timing ECOs on the routed partition, ``top-r1`` the first routed top and
-``top-eco1`` the ECO on it.
+and ``channel-s2`` the two outline runs, ``channel-eco1`` to ``channel-eco7``
+the ECOs on the routed partition, ``top-r1`` and ``top-r2`` the routed tops
+on the first and second top floorplans, and ``top-eco1`` and ``top-eco2`` the
+ECOs on them. A sign-off row whose stage names checks ran only those.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
-``signoff-*`` rows are sign-off's whole runs, which extract afresh with 12% more
+``signoff-*`` rows are sign-off's runs, which extract afresh with 12% more
 and less capacitance at the slow and fast corners. DRC is the router's count
 unless a row says otherwise.
 
@@ -214,9 +215,99 @@ unless a row says otherwise.
      - 0
      - IR 0.82% (VDD)
      - ``signoff_pass2.rst``
+   * - channel-eco5 (on channel-eco4)
+     - GDS after the fourth ECO round
+     - -0.044 (sign-off)
+     - 
+     - +0.166 / +0.038 (sign-off)
+     - 0
+     - 0
+     - 70 capture registers moved
+     - ``channel_eco5.rst``
+   * - channel-eco6 (on channel-eco5)
+     - GDS after the fifth ECO round
+     - -0.043 (sign-off)
+     - 
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 
+     - ``channel_eco5.rst``
+   * - channel-eco7 (on channel-eco6)
+     - GDS after the sixth ECO round
+     - +0.237 (sign-off)
+     - 0
+     - +0.165 / +0.068 (sign-off)
+     - 0
+     - 0
+     - 51.97%
+     - ``channel_eco5.rst``
+   * - signoff-channel-4 (on channel-eco7)
+     - whole sign-off, func and shift: SIGNOFF PASS
+     - +0.237
+     - 0
+     - +0.165 / +0.068
+     - 
+     - 0 (sign-off, 862 rules)
+     - 51.97%
+     - ``signoff_pass3.rst``
+   * - top-r2, first trial
+     - global route (stopped), scan groups over the SRAMs
+     - 
+     - 
+     - 
+     - 217
+     - not run
+     - 
+     - ``top_floorplan2.rst``
+   * - top-r2
+     - GDS, second floorplan
+     - +0.43 (flow report)
+     - 0
+     - +0.079 at global route (flow)
+     - 0
+     - 0
+     - 30.8% of the free core placed
+     - ``top_floorplan2.rst``
+   * - signoff-top-r2 (on top-r2)
+     - slack, electrical, ir, clocks, antenna, grid, macros alone
+     - +0.398
+     - 0
+     - +0.017 (worst)
+     - 
+     - 
+     - IR 0.72%
+     - ``signoff_pass3.rst``
+   * - signoff-top-3 (on top-r2, GDS merged with channel-eco7)
+     - whole sign-off, func and shift, the kit's main DRC rules: SIGNOFF FAIL (electrical open; LVS and levels ran before the partition's run ended)
+     - +0.398
+     - 0
+     - +0.017
+     - 
+     - 0 (sign-off, 590 main rules)
+     - 
+     - ``signoff_pass3.rst``
+   * - signoff-top-lvs3 (on the same GDS)
+     - LVS and levels alone, after signoff-channel-4
+     - 
+     - 
+     - 
+     - 
+     - not ended at this commit
+     - 
+     - ``signoff_pass3.rst``
+   * - top-eco2 (on top-r2)
+     - GDS after the ECO, flow report only
+     - +0.48 (flow)
+     - 0
+     - 
+     - 0
+     - 0 (router)
+     - 10 fanout pins up to 34 loads
+     - ``signoff_pass3.rst``
 
 Other records: ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are
 ``dcr_channel_place.png`` (channel-p7), ``pitcairn_dcr_place.png`` (top-p9),
-``dcr_channel_route.png`` (channel-eco4, fill cells left out) and
-``pitcairn_dcr_route.png`` (top-r1).
+``dcr_channel_route.png`` (channel-eco7, fill cells left out) and
+``pitcairn_dcr_route.png`` (top-r2).
