@@ -293,7 +293,7 @@ unless a row says otherwise.
      - 
      - 
      - 
-     - not ended at this commit
+     - LVS clean, levels pass
      - 
      - ``signoff_pass3.rst``
    * - top-eco2 (on top-r2)

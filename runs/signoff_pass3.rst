@@ -68,8 +68,9 @@ signoff-top-3 (on top-r2): SIGNOFF FAIL
 
 The top started 100 minutes before the partition's run ended, so its LVS and
 levels checks found no passing partition run. The same happened in the second
-pass; they are run again alone once the partition has passed
-(``signoff-top-lvs3``).
+pass. Run again alone once the partition had passed (``signoff-top-lvs3``),
+LVS passed all 11 items (1,248 s), with the partition taken as clean from its
+passing run, and levels passed.
 
 The ten clock buffers over the fanout limit are upper nodes of the tree
 builder's trees (``clkbuf_0_ch_clk0_regs`` to ``ch_clk3``, the four register

@@ -44,8 +44,9 @@ with no marker among them; its electrical check is open (clock fanout and
 eight long nets, below), and its LVS and levels checks ran while the
 partition's run was still going, so they could not take the partition as
 signed off (LVS: "nothing shows that this macro is clean"; levels: "no run of
-its own has judged this GDS"). Those two checks are run again alone after the
-partition's run (`signoff-top-lvs3`), which had not ended at this commit. The
+its own has judged this GDS"). Run again alone after the partition's run
+(`signoff-top-lvs3`), both passed, so the top's one open class is
+electrical. The
 top's decks ran the kit's main rules but not its extra ones, which
 `signoff/pitcairn_dcr.toml` leaves out, with its reason, as sign-off does at a
 release above 10,000 cells. Every own check passes.
@@ -72,13 +73,13 @@ release above 10,000 cells. Every own check passes.
 | DRC, partition | no marker | none, 862 rules | signoff-channel-4 | met |
 | LVS, partition | clean | clean | signoff-channel-4 | met |
 | DRC, top | no marker | none, 590 main rules (extra rules not run) | signoff-top-3 | none, 590 main rules (extra rules not run)STATE |
-| LVS, top | clean | not judged: run before the partition's run had ended; run again alone in signoff-top-lvs3, not ended at this commit | signoff-top-3 | open |
+| LVS, top | clean | clean, with the partition taken from its passing run | signoff-top-lvs3 | met |
 | Antenna | clean | none at either level | signoff-channel-4, signoff-top-3 | met |
 | Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, channel-eco7 and top-r2 | met |
 | Flat timing, both levels with SPEF, both modes and corners | 0 | setup +0.285 ns, hold +0.025 ns (fast); boundary hold +0.186 ns | own `flat_timing`, top-r2 with channel-eco7 | met |
 | Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.19 ns | own `pulse_width`, top-r2 with channel-eco7 | met |
 | Cells, partition / top (synthesized, without ABC buffers) | estimate 18,000 / 14,000; corrected plan 28,600 / 27,100 | 28,508 / 27,043 logic cells (sign-off); placed 34,622 / 36,439 | signoff-channel-4, signoff-top-3 | over the estimate, at the corrected plan |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF FAIL (electrical open; LVS and levels not judged, see above) | signoff-channel-4, signoff-top-3 | partition met, top open |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF FAIL in the whole run (electrical open; LVS and levels, judged before the partition had passed, pass alone) | signoff-channel-4, signoff-top-3, signoff-top-lvs3 | partition met, top open |
 
 Open, beyond the table: the top's clock tree has ten upper-level nodes with
 16 loads against the library's fanout limit of 8, which came with the trunk
