@@ -305,6 +305,15 @@ unless a row says otherwise.
      - 0 (router)
      - 10 fanout pins up to 34 loads
      - ``signoff_pass3.rst``
+   * - top-r3 (top-r2 from the tree on)
+     - GDS; clock split after the tree, undone later in the flow
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - same 10 fanout pins
+     - ``signoff_pass3.rst``
 
 Other records: ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are

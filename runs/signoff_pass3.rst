@@ -130,3 +130,15 @@ partition's mean register latency (``top-r1``: +0.36 to +0.68), inside the
 partition's own spread of 0.58 ns, so each channel's skew is that spread,
 0.589 ns against 0.6. That margin is thin: it is the partition's tree, which
 this pass did not rebuild.
+
+A second try at the clock fanout (top-r3), not taken
+----------------------------------------------------
+
+The same split, done in the flow right after the tree is built (before the
+channel balance and timing repair), added 20 buffers there
+(``[INFO FLW-0012] 20 clock buffers added under nodes over the fanout
+limit.``), and the top was routed again from the tree (``top-r3``, no
+overflow, no router violation). The routed netlist holds none of those
+buffers, and the flow's report shows the same ten nodes at fanout 16, so a
+later step of the flow took them out again; which one was not found. The
+change to the script was not kept, and no sign-off ran on ``top-r3``.
