@@ -54,16 +54,18 @@ early: build/early/pitcairn_dcr.v
 	$(SIGNOFF) run signoff/dcr_channel.toml --early $(CHANNEL_RESULTS)/3_3_place_gp.odb -j $(CORES) --out build/early/dcr_channel
 	$(SIGNOFF) run signoff/pitcairn_dcr.toml --early build/early/pitcairn_dcr.v -D channel_views=build/early/views -j $(CORES) --out build/early/pitcairn_dcr
 
-# Full sign-off: both levels from the sources to GDS and the hand-off
-# views, then sign-off of each level and the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed.
+# Full sign-off: both levels from the sources to GDS, sign-off of each
+# level, the hand-off views from sign-off's netlists and extraction, and the
+# project's own checks. Every step runs, and the target fails at the end if
+# any of them failed.
 OWN = build/own
-signoff: handoff
+signoff: top-final
 	mkdir -p $(OWN)
 	rm -f $(OWN)/failed
 	$(PYTHON) scripts/power_sources.py build/dcr_channel/6_final.odb build/pitcairn_dcr/6_final.odb signoff
 	$(SIGNOFF) run signoff/dcr_channel.toml -j $(CORES) || echo signoff/dcr_channel >> $(OWN)/failed
 	$(SIGNOFF) run signoff/pitcairn_dcr.toml -j $(CORES) || echo signoff/pitcairn_dcr >> $(OWN)/failed
+	$(MAKE) -f flow/flow.mk handoff-views || echo handoff >> $(OWN)/failed
 	$(MAKE) own-checks
 
 own-checks:

@@ -56,7 +56,7 @@ First review
      - ``test=restarts``: frame markers 1 to 200 cycles after release, against
        the model from the first full frame. Sign-off's gate simulation of the
        routed partition fails when it starts from all ones, at the first window
-       pass (``phase changed 512 -> 511``). Open.
+       pass (``phase changed 512 -> 511``), a fault of the bench settled in row U6.
    * - R5
      - A settings write a few cfg cycles after a run write, before the status
        is synchronized, is accepted while the channel clock runs.
@@ -95,7 +95,7 @@ First review
        partition's mean register latency.
      - The skew and insertion script on the routed top (``top-r1``): the top's
        ``ch_clkN`` registers land 0.37 to 0.68 ns after the partition's mean,
-       so the skew through the partition is 0.78 to 0.90 ns. Open.
+       so the skew through the partition was 0.78 to 0.90 ns. Settled in row U5.
    * - R10
      - With the platform's clock-wire RC the farthest ``core_clk`` flops see
        about 3.3 ns of insertion against 2.7 ns.
@@ -103,7 +103,7 @@ First review
      - Trunks on Metal4 and Metal5 at double width and spacing with
        ``sg13g2_buf_16`` repeaters, estimated with those layers' resistance.
      - The insertion-delay script on the routed top (``top-r1``): 2.94 ns for
-       ``core_clk`` and 2.10 ns for ``cfg_clk``. Open for ``core_clk``.
+       ``core_clk`` and 2.10 ns for ``cfg_clk``. Settled for ``core_clk`` in row U4.
    * - R11
      - Gray pointer bits bounded at 7.5 ns plus launch skew can let two pointer
        steps overlap.
@@ -261,3 +261,99 @@ the fast corner's tracking of buffer-only branches were found sound.
      - Figures restated from the library: 0.26 ns per mm at 800 um, 1.4 ns of
        trunk, 0.3 ns of gate and 0.3 ns of leaf levels, about 2.0 ns in all.
      - The own ``insertion_delay_skew`` script on the routed top.
+
+Findings after the third sign-off pass
+--------------------------------------
+
+These faults were found by the sign-off passes and the own checks rather
+than by review. Each row names the run or test that now covers it. U4, U5
+and U6 settle what rows R10, R9 and R4 left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The front-end pins stood 10 um under the partitions with no row
+       between, so their ports had nowhere to take a buffer (294 ports
+       without one in ``signoff-top-2``).
+     - serious
+     - A south band of 12 rows under the partitions holds each channel's 45
+       port buffers right above their pins, and the flow buffers every port
+       before global placement.
+     - ``top-r2``. Sign-off ``electrical`` port buffer items in
+       ``signoff-top-3``: every port buffered.
+   * - U2
+     - In ``top-r1`` every scan port stood at mid-west, so the chains
+       crossed the die. Hold missed by 0.051 ns at ``scan_in[32]``, and once
+       the ports were buffered (``top-eco1``) setup missed by 1.03 ns at the
+       scan inputs.
+     - serious
+     - The scan ports stand on the north edge beside their chains and clear
+       of the search SRAMs, and the top's own chains are stitched in columns.
+     - ``top-r2``. Own ``scan_shift`` (48 chains) and hold +0.017 ns in
+       ``signoff-top-3``.
+   * - U3
+     - In ``top-r1`` the row above the partitions reached a VDD strap only
+       in the channels, up to 554 um away, and the channel clock's delay
+       buffers in it dropped VDD by 4.2%.
+     - serious
+     - Rows that no TopMetal1 strap of each supply feeds within one strap
+       pitch (50.4 um) are blocked, and the floorplan check in CI fails any
+       such row segment.
+     - The floorplan check, which fails ``top-r1``'s floorplan. Static drop
+       0.72% on both rails in ``signoff-top-3``.
+   * - U4
+     - With trunk repeaters every 100 um (``top-r1``) the farthest
+       ``core_clk`` flop had 17 buffers in series and 2.94 ns of insertion
+       against 2.7.
+     - serious
+     - Trunk repeaters every 800 um, spaced from the double-width wire's
+       resistance and capacitance.
+     - Own ``insertion_delay_skew`` on ``top-r2``: 2.385 ns.
+   * - U5
+     - In ``top-r1`` the top's ``ch_clkN`` registers landed 0.36 to
+       0.68 ns after the partition's mean, so the skew through the partition
+       was 0.78 to 0.90 ns.
+     - serious
+     - The top's registers are balanced to the middle of the partition's
+       register latencies by taking buffers out of the tree builder's delay
+       chain or adding clock buffers.
+     - Own ``insertion_delay_skew`` on ``top-r2``: 0.589 ns in every channel.
+   * - U6
+     - Every gate simulation from all ones failed at 0 ns (``phase changed
+       512 -> 511``). The channel clocks fell before the bench asserted
+       ``rst_n``, and the phase check judged the ports in their start state.
+     - serious
+     - The bench judges the phase ports only once the power-on reset has
+       been asserted. The design was not changed.
+     - Sign-off ``gatesim``, 22 of 22 runs at both levels
+       (``signoff-channel-4``, ``signoff-top-3``).
+   * - U7
+     - The SRAM outputs were not registered at the pin. The placer left 78
+       of the 128 used ``A_DOUT`` capture registers more than 25 um away (up
+       to 218 um), and one pin drove 68 fF against the macro's 64 fF.
+     - serious
+     - The ECO moves every capture register more than 25 um from its pin to
+       the nearest free site beside it. Every ``A_DOUT`` pin now drives 3.4
+       to 7.6 fF.
+     - ``channel-eco7``. Sign-off ``electrical`` in ``signoff-channel-4``.
+   * - U8
+     - The partition's ``scan_in[4..6]`` had no port buffer.
+     - minor
+     - The ECO buffers the ports again after its hold repair.
+     - ``channel-eco7``. Sign-off ``electrical`` in ``signoff-channel-4``.
+   * - U9
+     - ECO buffers were sized without parasitics, since the nets that a round
+       creates have none in the previous SPEF. A ``buf_1`` on
+       ``scan_out[1]`` came out driving 310.5 fF against 300.
+     - minor
+     - The ECO repairs slew and capacitance on a global route of the nets
+       that it edits, and the next round repairs on the previous round's
+       extraction.
+     - ``channel-eco7``. Sign-off ``electrical`` in ``signoff-channel-4``.

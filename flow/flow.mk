@@ -239,8 +239,11 @@ channel-steps:
 	$(CHANNEL_ORFS) $(STEPS)
 
 # Hand-off views of both routed levels: GDS, LEF, Liberty per corner,
-# netlist, SPEF and the constraints of each mode
+# netlist, SPEF per corner and the constraints of each mode. The netlist and
+# the SPEF are sign-off's own (its final netlist and its extraction at each
+# corner), so the views follow a sign-off run of each level.
 HANDOFF ?= $(PROJECT_ROOT)/build/handoff
+SIGNOFF_OUT ?= $(PROJECT_ROOT)/build/signoff
 TOP_TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/dcr_channel_typical.lib
 TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
@@ -250,6 +253,26 @@ TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb AB
 handoff: channel-abstract top-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk handoff-views
 
+# Stand-alone constraints of one level in both modes, with the reference
+# registers resolved on sign-off's extraction, then read back in OpenSTA on
+# the hand-off netlist: $(call handoff_sdc,LEVEL,DB,SLOW_LIBS,FAST_LIBS)
+define handoff_sdc
+	for mode in func shift; do \
+	  HANDOFF_DB=$(2) HANDOFF_SLOW_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef HANDOFF_FAST_SPEF=$(HANDOFF)/$(1)/$(1)_fast.spef \
+	    HANDOFF_SDC_DIR=$(PROJECT_ROOT)/constraints HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$(1) \
+	    SLOW_LIB_FILES="$(3)" FAST_LIB_FILES="$(4)" openroad -exit -no_init -threads $(FLOW_CORES) \
+	    -log $(HANDOFF)/$(1)/sdc_$$mode.log $(PROJECT_ROOT)/scripts/handoff_sdc.tcl < /dev/null > /dev/null || exit 1; \
+	  for corner in slow fast; do \
+	    libs="$(3)"; test $$corner = slow || libs="$(4)"; \
+	    CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_TOP=$(1) CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef \
+	      CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$$mode.sdc CHECK_LIBS="$$libs" sta -no_init -exit \
+	      $(PROJECT_ROOT)/scripts/check_handoff_sdc.tcl < /dev/null > $(HANDOFF)/$(1)/check_$${mode}_$$corner.txt 2>&1; \
+	    tail -1 $(HANDOFF)/$(1)/check_$${mode}_$$corner.txt; \
+	    grep -q "^RESULT handoff_sdc PASS" $(HANDOFF)/$(1)/check_$${mode}_$$corner.txt || exit 1; \
+	  done; \
+	done
+endef
+
 handoff-views:
 	mkdir -p $(HANDOFF)/dcr_channel $(HANDOFF)/pitcairn_dcr
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-views ABSTRACT_DIR=$(HANDOFF)/dcr_channel
@@ -258,14 +281,15 @@ handoff-views:
 	    -log $(HANDOFF)/pitcairn_dcr/views_$$corner.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null || exit 1; \
 	done
 	cp $(CHANNEL_ECO)/6_final.gds $(HANDOFF)/dcr_channel/dcr_channel.gds
-	cp $(CHANNEL_ECO)/6_final.spef $(HANDOFF)/dcr_channel/dcr_channel.spef
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.gds
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.spef
 	for level in dcr_channel pitcairn_dcr; do \
-	  cp $(PROJECT_ROOT)/constraints/$${level}_func.sdc $(PROJECT_ROOT)/constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ && \
-	  NETLIST_DB=$(PROJECT_ROOT)/build/$$level/6_final.odb NETLIST=$(HANDOFF)/$$level/$$level.v openroad -exit -no_init \
-	    $(FLOW_DIR)/scripts/netlist.tcl < /dev/null > $(HANDOFF)/$$level/netlist.log || exit 1; \
+	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  for corner in slow typical fast; do \
+	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
 	done
+	$(call handoff_sdc,dcr_channel,$(CHANNEL_ECO)/6_final.odb,$(CHANNEL_SLOW_LIBS),$(CHANNEL_FAST_LIBS))
+	$(call handoff_sdc,pitcairn_dcr,$(TOP_RESULTS)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
 
 # CI: the partition through global placement, then its grid, constraints
 # and floorplan are checked.

@@ -65,9 +65,9 @@ channel-p7: result
 
 The three endpoints that still miss (-0.06 to -0.03 ns) start at
 ``res_ready``, which has a 4.0 ns input budget and feeds the release of span
-groups. This is within the milestone's -0.375 ns, and is left for the clock
-tree stage, where setup usually improves. The excerpt of the report is in
-``dcr_channel_place_excerpt.txt``.
+groups. This is within the -0.375 ns allowed at placement, and is left for
+the clock tree stage, where setup usually improves. The excerpt of the report
+is in ``dcr_channel_place_excerpt.txt``.
 
 At 52.7% before the clock tree and hold repair, the first outline is too small
 for the plan's 52% after them. The outline is set again at RTL freeze.

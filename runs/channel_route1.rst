@@ -2,7 +2,7 @@ Partition clock tree and first global route
 ===========================================
 
 Run ``channel-r1`` took the placement of ``channel-p7`` through the clock tree
-and into global routing, as a first look at milestone 2.
+and into global routing, as a first look at the routed partition.
 
 The tree was built with clusters of 8 and 100 um buffer distance. After it, the
 constraints were read again with the tree built, and repair met setup at its

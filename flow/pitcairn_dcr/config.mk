@@ -80,7 +80,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 # 0.051 ns short there (top-r1).
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
-export CAP_MARGIN = 20
+# Repair at global route held the register file's long nets to 0.24 pF, but
+# the routed nets came out at up to 0.33 pF in the flow's report and 0.37 pF
+# at sign-off, against the library's 0.3 pF (top-r2). At 35% the target is
+# 0.195 pF, which leaves room for both.
+export CAP_MARGIN = 35
 export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 

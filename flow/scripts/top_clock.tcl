@@ -11,6 +11,75 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Clock fanout
+#
+# At 800 um repeater spacing the tree builder ends its H-tree early and
+# leaves some upper nodes with 16 loads, against the library's fanout limit
+# of 8 (top-r2). Each such buffer is cloned beside its own input, and its
+# loads are shared out by position, so every sink keeps the same number of
+# stages. A parent that then goes over the limit is cloned in the next pass.
+proc clone_clock_fanout { block limit } {
+  set added 0
+  for { set pass 0 } { $pass < 8 } { incr pass } {
+    set crowded {}
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list $x $y $iterm]
+        }
+      }
+      if { [llength $loads] > $limit } {
+        lappend crowded [list $net [$driver getInst] $loads]
+      }
+    }
+    if { [llength $crowded] == 0 } {
+      break
+    }
+    foreach entry $crowded {
+      lassign $entry net inst loads
+      set xs [lmap load $loads {lindex $load 0}]
+      set ys [lmap load $loads {lindex $load 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $loads]
+      set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+      set size [expr {int(ceil([llength $loads] / double($groups)))}]
+      set input [[$inst findITerm A] getNet]
+      for { set group 1 } { $group < $groups } { incr group } {
+        set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name [$inst getName]_clone$group
+        set clone [odb::dbInst_create $block [$inst getMaster] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$clone findITerm A] connect $input
+        [$clone findITerm X] connect $output
+        foreach member $members {
+          set iterm [lindex $member 2]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        lassign [$inst getLocation] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr added
+      }
+    }
+  }
+  global_connect
+  utl::info FLW 17 "$added clock buffers cloned to hold the fanout limit of $limit."
+}
+clone_clock_fanout $block 8
+estimate_parasitics -placement
+
 # Trunks
 #
 # Clock nets longer than 300 um get double width and spacing on Metal4 and

@@ -1,0 +1,372 @@
+Pitcairn-DCR integration
+========================
+
+Pitcairn-DCR is a hard block of 4,360 x 2,180 um in IHP SG13G2 that the
+chip places whole. It takes a pair of 12-bit samples every cycle from each of
+four scan-head front-ends, tracks up to two echoes per channel, steers each
+front-end's sample delay line with two 10-bit phase commands, and sends its
+tracking and bin records on a 32-bit AXI4-Stream master. Firmware controls it
+through a 32-bit AXI4-Lite slave. Inside, four copies of the channel partition
+``dcr_channel`` stand in a row along the south edge over a band of port
+buffers, and a strip along the north edge holds the clock crossings, the
+coarse searches, the register file and the stream arbiter. What the ports and
+registers do is specified in the interface document. This note covers what
+the chip needs in order to place, clock, supply and drive the block.
+
+The figures come from the routed partition ``channel-eco7``, the routed top
+``top-r2`` and their sign-off runs ``signoff-channel-4``, ``signoff-top-3``
+and ``signoff-top-lvs3``. The partition is signed off. The top is not yet,
+because its electrical check is open on ten clock buffers over the fanout
+limit and eight long nets over 300 fF.
+
+Outline and pins
+----------------
+
+The LEF obstructs every layer that the block uses over its whole outline,
+Metal1 to TopMetal2, so the chip routes nothing across it. Signals use
+Metal2 to Metal5 at both levels. Positions below are those of the floorplan
+that ``top-r2`` was built from, with the origin at the lower left corner. The
+LEF is the reference for every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - ``core_clk``, ``cfg_clk``, ``ch_clk0`` to ``ch_clk3``, ``rst_n``, in that order
+     - west
+     - Metal3
+     - y = 1,059.66 to 1,120.14
+     - 10.08
+   * - ``feN_sample[0:23]``, ``feN_frame``, ``feN_phase0[0:9]``, ``feN_phase1[0:9]``, in that order
+     - south
+     - Metal4
+     - x = 454.24 + 1,080 N to 665.44 + 1,080 N, right below partition N
+     - 4.8
+   * - ``s_axil_*``, in the order of the interface document
+     - north
+     - Metal4
+     - x = 2,012.16 to 2,264.16
+     - 2.4
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+     - north
+     - Metal4
+     - x = 2,266.56 to 2,348.16
+     - 2.4
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - north
+     - Metal4
+     - groups beside their chains, x = 498.72 to 3,882.72 (plan, Floorplan)
+     - 2.4
+
+Clocks and reset
+----------------
+
+Every clock and the reset enter at mid-west and run north in the west
+channel, so the chip's clock tree should end at those pins. The constraints
+assume that each clock pin is driven by an ``sg13g2_buf_8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Period, func (ns)
+     - Setup / hold uncertainty (ns)
+     - Source
+   * - ``core_clk``
+     - 7.5 (133.3 MHz)
+     - 0.25 / 0.05
+     - chip clock tree
+   * - ``cfg_clk``
+     - 15.0 (66.7 MHz)
+     - 0.45 / 0.05
+     - chip clock tree, rising edges aligned with ``core_clk``
+   * - ``ch_clk0`` to ``ch_clk3``
+     - 7.499 (133.3 MHz at +100 ppm)
+     - 0.25 / 0.05
+     - the channel's ADC, asynchronous to every other clock
+
+Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous, with
+the larger uncertainty of ``cfg_clk``. In ``shift`` every clock runs at
+40 ns (25 MHz). Timing takes 5% on-chip variation on cells and nets.
+
+``rst_n`` is the only reset. It is asynchronous and active low, and reaches
+nothing but the ten reset synchronizers, over a route bounded at 7.5 ns from
+the pin. It must be low for at least 60 ns (four ``cfg_clk`` cycles), and the
+clocks must run while it is low and afterwards, because each domain is
+released by three stages of its own clock. Every domain is out of reset
+within four cycles of its own clock after ``rst_n`` rises.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The specification has the front-end and DMA neighbours balanced to
+2.7 ns of insertion on ``core_clk`` and ``cfg_clk`` and 4.6 ns on ``ch_clkN``
+through the partition. We measured the flat chip with both levels'
+parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-r2``
+with ``channel-eco7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Neighbour
+     - Limit (ns)
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``core_clk``
+     - DMA on AXI4-Stream
+     - 2.7
+     - 2.385
+     - 0.457
+   * - ``cfg_clk``
+     - host on AXI4-Lite
+     - 2.7
+     - 1.607
+     - 0.140
+   * - ``ch_clkN``
+     - front-end N
+     - 4.6
+     - 3.419 to 4.089 over the four channels
+     - 0.589 in each channel
+
+Insertion is the latest register or SRAM clock pin, and skew the spread from
+the earliest. The port budgets count from the mean clock arrival at the
+block's own registers, not from the pin, because the neighbours are balanced
+to the same insertion. The registers at the ports stand within 0.23 ns of
+that mean (sign-off ``clocks``, ``signoff-top-3``). The own script prints
+the mean as well, but the record of ``top-r2`` does not hold it, so it is not
+given here. If a neighbour is clocked later than our mean, the difference is
+taken from the block's setup margin at its inputs, and if earlier, from the
+margin at its outputs. Note that the worst setup path of the top,
+``m_axis_tready`` into the stream skid buffer, has only +0.398 ns
+(``signoff-top-3``), so the DMA side should be balanced to our mean
+``core_clk`` arrival and not simply to the 2.7 ns limit.
+
+Port timing
+-----------
+
+Each budget is the delay outside the block, counted from the reference edge
+described above. Minimum delays are zero, so an input may change right at
+the reference edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input, max (ns)
+     - Output, max (ns)
+     - Driver and load assumed
+   * - Front-end N
+     - ``feN_sample``, ``feN_frame`` in, ``feN_phase0``, ``feN_phase1`` out
+     - ``ch_clkN``
+     - 3.0
+     - 3.4
+     - ``sg13g2_buf_4``, 10 fF
+   * - AXI4-Stream
+     - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out
+     - ``core_clk``
+     - 3.75
+     - 3.75
+     - ``sg13g2_buf_4``, 10 fF
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``cfg_clk``
+     - 8.25
+     - 8.25
+     - ``sg13g2_buf_4``, 10 fF
+   * - Scan chains
+     - ``scan_in[i]``, ``scan_out[i]``
+     - the chain's clock
+     - 20% of the period (1.5, or 3.0 on ``cfg_clk``)
+     - the same
+     - ``sg13g2_buf_4``, 10 fF
+   * - Test controls
+     - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 1.5
+     -
+     - ``sg13g2_buf_4``
+
+In ``shift`` every port has 8.0 ns (20% of 40 ns). Every switching port has a
+buffer of its own. At these budgets the top meets setup by
++0.398 ns and hold by +0.017 ns (``signoff-top-3``), and flat across both
+levels by +0.285 ns and +0.025 ns (own ``flat_timing``, ``top-r2`` with
+``channel-eco7``). Slack per interface is not in the records.
+
+Scan has 48 chains, each in one clock domain. Bits [31:0] are the
+partitions' (8 per channel, channel 0 in [7:0]), [37:32] the top's
+``core_clk`` chains, [39:38] its ``cfg_clk`` chains and [41:40] to [47:46]
+two per channel clock. The partition's chains hold 489 or 490 flops and the
+top's 230 to 490 (own ``scan_shift``, ``channel-eco7`` and ``top-r2``).
+``scan_en`` and ``test_mode`` must be tied low in normal operation, and
+``scan_out`` is low while ``test_mode`` is low.
+
+Reset and channel control
+-------------------------
+
+Channel N's registers lie at ``ch = 0x100 + 0x20 * N``. Firmware brings the
+block up as follows.
+
+1. Start every clock, hold ``rst_n`` low for at least 60 ns and release it.
+   The AXI4-Lite readies stay low until ``cfg_clk`` leaves reset.
+2. Poll ``STOPPED`` (0x004) until it reads 0x0. Every channel runs after the
+   chip reset, with both echoes disabled, and this takes at most 60
+   ``cfg_clk`` cycles.
+3. After power-up only, load the templates. Each of the 64 taps of echo E
+   goes to ``0x800 + 0x200 * N + 0x100 * E + 4 * k`` in ``wdata[11:0]``, and
+   each write is answered once the tap is in the partition. Templates have no
+   reset and survive stops and chip resets.
+4. Stop the channel with ``CTRL`` (``ch + 0x00``) = 1, and poll ``STATUS``
+   (``ch + 0x04``) until bit 0 reads 1. A stop takes at most 1,500
+   ``ch_clkN`` cycles plus any time that the stream is stalled.
+5. Write ``ECHO``, ``GAIN``, ``ACCUM``, ``SEARCH`` and ``SEARCH_THRESHOLD``
+   (``ch + 0x08`` to ``ch + 0x18``) with the echo enables set.
+6. Restart with ``CTRL`` = 0, and poll ``STATUS`` until bit 0 reads 0, within
+   40 ``cfg_clk`` cycles. The channel searches from its next full frame, and
+   ``STATUS`` bits 1 and 2 show each echo once it is placed.
+
+New settings take steps 4 to 6, and the other channels never pause. A
+template is changed by clearing its echo's enable through steps 4 to 6, writing
+the taps while the channel runs, and enabling the echo again the same way.
+
+The register file refuses, with SLVERR, a ``CTRL`` write that changes
+``STOP`` while ``STOP`` and ``STATUS.STOPPED`` differ, a settings write
+unless the channel is stopped, and a template write to a running channel's
+enabled echo or to a channel that is not running. Firmware therefore waits
+for ``STOPPED`` to follow each ``CTRL`` write before the next one. While a
+channel is stopped its partition is held in reset with its clock gated, both
+phase commands are 512 and it sends no records.
+
+Supply
+------
+
+The block has one supply, VDD and VSS. Its supply pins are the top's
+TopMetal2 straps, which run east to west across the whole core, 4.0 um wide,
+one VSS and one VDD strap every 50.4 um (43 of each, VSS at y = 20.16 +
+50.4 k um and VDD at y = 45.36 + 50.4 k um). The chip's grid must connect to
+both ends of every strap, at the west and east edges. That is where sign-off
+feeds the top's static drop analysis (x = 11.08 and 4,348.76 um), and no
+other feed is counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Fed from
+     - Limit
+     - Static drop, VDD / VSS
+     - Run
+   * - Top
+     - Metal1 rails, TopMetal1 straps 2.2 um wide at 50.4 um, TopMetal2 straps over everything
+     - both ends of every TopMetal2 strap
+     - 1.5%
+     - 0.72% / 0.72%
+     - ``signoff-top-3``
+   * - Partition
+     - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps 2.2 um wide at 50.4 um
+     - 1,435 points where the top's TopMetal2 straps cross its TopMetal1
+     - 1.5%
+     - 0.09% / 0.11%
+     - ``signoff-channel-4``
+
+The specification's 3% per rail is shared as 1.5% for each level, because
+the drops of the two levels add. Together they come to 0.81% on VDD and
+0.83% on VSS. The drop in the chip's own grid up to the strap ends is not
+part of either figure. Rows that no TopMetal1 strap reaches are blocked, so
+no cell draws current far along a Metal1 rail.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Run
+   * - Top (``pitcairn_dcr``)
+     - 51.3
+     - ``signoff-top-3``
+   * - Partition (``dcr_channel``, instance ``u_ch0``)
+     - 30.2
+     - ``signoff-channel-4``
+
+Both figures are sign-off's, at the typical corner, with the activity of the
+gate-level bench run ``test=workload``. That run loads templates for both
+echoes of every channel and then has all four channels tracking two echoes
+with A = 4 for 13 frames on a free stream, 29,132 core cycles. The run
+record does not say how much of the partitions the top's figure counts. It
+is below the four partitions' 121 mW, so it cannot hold them at their own
+figure. We take about 172 mW for the whole block (51.3 + 4 x 30.2 mW), but
+that sum is an estimate that no run has made.
+
+Hand-off views
+--------------
+
+``make -f flow/flow.mk handoff`` writes the views of each level into
+``build/handoff/dcr_channel/`` and ``build/handoff/pitcairn_dcr/``. The chip
+needs only the top's. The partition's are there for a rebuild of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents and source
+   * - ``LEVEL.gds``
+     - Layout of the routed database. The top's holds the four partitions
+       and the search SRAMs, so it stands alone.
+   * - ``LEVEL.lef``
+     - Abstract with the pins and an obstruction on every layer used,
+       written from the routed database with the slow corner's session.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing models written from the routed database and its SPEF, one
+       corner a session, on the kit's slow (1.08 V, 125 C), typical (1.20 V,
+       25 C) and fast (1.32 V, -40 C, SRAM -55 C) libraries. Arcs start from
+       an ideal input edge with no source latency. The top's are written with
+       ``scan_en`` and ``test_mode`` left free, so they hold the shift paths
+       as well.
+   * - ``LEVEL_latency_CORNER.txt``
+     - Mean, count, earliest and latest register clock latency. The
+       partition's is what the top balances its ``ch_clkN`` registers to.
+       The top's mixes every clock.
+   * - ``LEVEL.v``
+     - Gate netlist of the routed database, without supply pins.
+   * - ``LEVEL.spef``
+     - The flow's extraction of the routed database with the kit's rules.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, stand-alone. Every port budget names its
+       reference pin, resolved from the routed database, so the file needs
+       no script of the project.
+
+The kit's extraction rules have one corner, so all three Liberty views share
+one extraction. Sign-off extracts with 12% more capacitance at the slow
+corner and 12% less at the fast one, so the views are a little optimistic for
+setup at slow and for hold at fast. The top's Liberty times the inside of each
+partition by the partition's own view. Paths across the partition boundary
+are checked flat by the own ``flat_timing`` script.
+
+What the block assumes of its neighbours
+----------------------------------------
+
+- Front-end N sends one sample pair every ``ch_clkN`` cycle, with no valid
+  and no stall, and ``feN_frame`` every 1,336 pairs. It is clocked by the
+  same ``ch_clkN`` that it gives the block, and launches and captures within
+  the budgets above. Phase commands are 512 after reset and while the
+  channel is stopped.
+- The stream sink may hold ``m_axis_tready`` low for any time. Samples
+  never stall, and tracking records that find the previous one still waiting
+  are dropped and counted in the next record.
+- The host issues whole-word accesses (``wstrb`` = 0xF). The port serves one
+  request at a time and writes first.
+- ``core_clk`` and ``cfg_clk`` come from the chip clock tree with rising
+  edges aligned, and every clock runs through reset.
+- The chip's grid connects at both ends of every TopMetal2 strap, and the
+  chip routes nothing over the block.
+- ``scan_en`` and ``test_mode`` are tied low outside test.

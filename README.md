@@ -21,7 +21,8 @@ Both levels are routed to GDS and have been through `signoff` whole, in both
 modes, with the project's own checks on the same databases. The design is
 **not signed off**: every miss is listed in `signoff/pending`. The RTL is
 frozen with T = 64, the partition outline at 1,040 x 1,760 um and the die at
-4,360 x 2,180 um (see `doc/plan.rst`, RTL freeze).
+4,360 x 2,180 um (see `doc/plan.rst`, RTL freeze). How the block is placed,
+clocked, supplied and driven in the chip is in `doc/integration.rst`.
 
 The routed partition is run `channel-eco7`: the flow's route and six
 scripted ECO rounds, the last three of which move the SRAM capture registers
@@ -33,61 +34,98 @@ without a supply strap, scan ports beside their chains, trunk repeaters every
 800 um and the top's channel-clock registers balanced to the partition with
 clock buffers. The figures below come from the databases built by the
 scripts of commit `e183b4f` (partition) and `f77f994` (top, whose GDS was
-merged with `channel-eco7`); `make` builds the same from the committed
-files, except that the flow's default top variant is `base` where these runs
-used `r2`. Records are in `runs/`, this pass in `runs/signoff_pass3.rst`.
+merged with `channel-eco7`), and the Commit column names them. `make` builds
+the same from the committed files, except that the flow's default top
+variant is `base` where these runs used `r2`. Records are in `runs/`, this
+pass in `runs/signoff_pass3.rst`.
 
 The partition's whole run `signoff-channel-4` ended **SIGNOFF PASS**: every
 check passed, DRC on all 862 of the kit's rules and LVS among them. The top's
 whole run `signoff-top-3` passed 27 checks, DRC on the kit's 590 main rules
-with no marker among them; its electrical check is open (clock fanout and
-eight long nets, below), and its LVS and levels checks ran while the
-partition's run was still going, so they could not take the partition as
-signed off (LVS: "nothing shows that this macro is clean"; levels: "no run of
-its own has judged this GDS"). Run again alone after the partition's run
+with no marker among them. Its electrical check is open (clock fanout and
+eight long nets, below). Its LVS and levels checks ran while the partition's
+run was still going, so they could not take the partition as signed off (LVS:
+"nothing shows that this macro is clean"; levels: "no run of its own has
+judged this GDS"). Run again alone after the partition's run
 (`signoff-top-lvs3`), both passed, so the top's one open class is
-electrical. The
-top's decks ran the kit's main rules but not its extra ones, which
-`signoff/pitcairn_dcr.toml` leaves out, with its reason, as sign-off does at a
-release above 10,000 cells. Every own check passes.
+electrical. The top's DRC runs the kit's main rules and leaves out its extra
+ones, as sign-off does at a release over 10,000 cells, with the reason in
+`signoff/pitcairn_dcr.toml`. The partition, which holds four fifths of the
+chip's cells, passes the extra rules in its own run. Every own check passes.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput, samples per channel cycle over four channels | 8 | 8.000 | bench `test=workload` | met |
-| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` (sign-off goal) | met |
-| Acceptance run length | 40,000 core cycles | 29,132 | bench `test=acceptance` | met |
-| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.4% | signoff-channel-4, signoff-top-3 | met |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20 | signoff-channel-4, signoff-top-3 | met |
-| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 at each level | signoff-channel-4, signoff-top-3 | met |
-| Setup, func and shift, slow, extracted | 0 | partition +0.237 ns, top +0.398 ns | signoff-channel-4, signoff-top-3 | met |
-| Hold, every mode and corner | 0 | partition +0.068 ns, top +0.017 ns | signoff-channel-4, signoff-top-3 | met |
-| Recovery and removal, slow and fast | 0 | met at both levels (top recovery +2.21 ns, removal +0.49 ns slow) | signoff-channel-4, signoff-top-3 | met |
-| Slew, capacitance, fanout, port buffers | library and specification limits | partition: all met; top: every port buffered and slew met, 10 clock buffers at fanout 16 against 8, 8 pins over 300 fF (worst 369 fF) | signoff-channel-4, signoff-top-3 | open at the top |
-| Insertion delay, core_clk / cfg_clk | 2.7 ns | 2.385 / 1.607 ns | own `insertion_delay_skew`, top-r2 with channel-eco7 | met |
-| Insertion delay, ch_clk through the partition | 4.6 ns | 3.419 to 4.089 ns | own `insertion_delay_skew`, top-r2 with channel-eco7 | met |
-| Skew, core_clk / cfg_clk | 0.5 ns | 0.457 / 0.140 ns | own `insertion_delay_skew`, top-r2 with channel-eco7 | met |
-| Skew, ch_clk through the partition | 0.6 ns | 0.589 ns in each channel | own `insertion_delay_skew`, top-r2 with channel-eco7 | met |
-| Partition utilization | 52% | 51.97% | signoff-channel-4 (own `utilization`: 52.0%) | met |
-| Channels between partitions | 50 um | 40 um | own `channel_width`, top-r2 | met |
-| Static IR drop, partition / top | 1.5% / 1.5% | 0.09% VDD, 0.11% VSS / 0.72% VDD, 0.72% VSS | signoff-channel-4, signoff-top-3 | met |
-| DRC, partition | no marker | none, 862 rules | signoff-channel-4 | met |
-| LVS, partition | clean | clean | signoff-channel-4 | met |
-| DRC, top | no marker | none, 590 main rules (extra rules not run) | signoff-top-3 | none, 590 main rules (extra rules not run)STATE |
-| LVS, top | clean | clean, with the partition taken from its passing run | signoff-top-lvs3 | met |
-| Antenna | clean | none at either level | signoff-channel-4, signoff-top-3 | met |
-| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, channel-eco7 and top-r2 | met |
-| Flat timing, both levels with SPEF, both modes and corners | 0 | setup +0.285 ns, hold +0.025 ns (fast); boundary hold +0.186 ns | own `flat_timing`, top-r2 with channel-eco7 | met |
-| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.19 ns | own `pulse_width`, top-r2 with channel-eco7 | met |
-| Cells, partition / top (synthesized, without ABC buffers) | estimate 18,000 / 14,000; corrected plan 28,600 / 27,100 | 28,508 / 27,043 logic cells (sign-off); placed 34,622 / 36,439 | signoff-channel-4, signoff-top-3 | over the estimate, at the corrected plan |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF FAIL in the whole run (electrical open; LVS and levels, judged before the partition had passed, pass alone) | signoff-channel-4, signoff-top-3, signoff-top-lvs3 | partition met, top open |
+A figure marked "in no run record" is in no record under `runs/`, so it
+stands unconfirmed until a run records it.
+
+| Target | Limit | Measured | Run | Commit | State |
+|---|---|---|---|---|---|
+| `core_clk` period, func | 7.5 ns (133.3 MHz) | 7.5 ns | signoff-top-3 | f77f994 | met |
+| `cfg_clk` period, func, edges aligned with `core_clk` | 15.0 ns (66.7 MHz) | 15.0 ns, timed together with `core_clk` | signoff-top-3 | f77f994 | met |
+| `ch_clk0` to `ch_clk3` period, func | 7.499 ns (133.3 MHz, +100 ppm) | 7.499 ns | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Every clock in shift | 40 ns (25 MHz) | 40 ns | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Setup uncertainty, `core_clk` and `ch_clk` | 0.25 ns | 0.25 ns | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Setup uncertainty, `cfg_clk` | 0.45 ns | 0.45 ns | signoff-top-3 | f77f994 | met |
+| Hold uncertainty | 0.05 ns | 0.05 ns | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| On-chip variation | 5% | 5% on cells and nets | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Front-end sample input delay, `ch_clkN` | 3.0 ns | 3.0 ns, setup and hold met | signoff-top-3 | f77f994 | met |
+| Phase command output delay, `ch_clkN` | 3.4 ns | 3.4 ns, setup and hold met | signoff-top-3 | f77f994 | met |
+| AXI4-Stream input and output delay, `core_clk` | 3.75 ns | 3.75 ns, worst path `m_axis_tready` +0.398 ns | signoff-top-3 | f77f994 | met |
+| AXI4-Lite input and output delay, `cfg_clk` | 8.25 ns | 8.25 ns, setup and hold met | signoff-top-3 | f77f994 | met |
+| Insertion delay, `core_clk` | 2.7 ns | 2.385 ns | own `insertion_delay_skew`, top-r2 with channel-eco7 | f77f994, e183b4f | met |
+| Insertion delay, `cfg_clk` | 2.7 ns | 1.607 ns | own `insertion_delay_skew`, top-r2 with channel-eco7 | f77f994, e183b4f | met |
+| Insertion delay, `ch_clk` through the partition | 4.6 ns | 3.419 to 4.089 ns | own `insertion_delay_skew`, top-r2 with channel-eco7 | f77f994, e183b4f | met |
+| Skew, `core_clk` | 0.5 ns | 0.457 ns | own `insertion_delay_skew`, top-r2 with channel-eco7 | f77f994, e183b4f | met |
+| Skew, `cfg_clk` | 0.5 ns | 0.140 ns | own `insertion_delay_skew`, top-r2 with channel-eco7 | f77f994, e183b4f | met |
+| Skew, `ch_clk` through the partition | 0.6 ns | 0.589 ns in each channel | own `insertion_delay_skew`, top-r2 with channel-eco7 | f77f994, e183b4f | met |
+| Recovery and removal, slow corner with OCV | 0 | met at both levels, top recovery +2.21 ns and removal +0.49 ns (in no run record) | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Recovery and removal, fast corner with OCV | 0 | met at both levels, no figure recorded | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` in signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Throughput over four channels | 8 samples per cycle | 8.000 | bench `test=workload` in signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Acceptance run length | 40,000 core cycles | 39,000 | case file of `test=acceptance`; every bench run within 40,000 by sign-off's goal in signoff-top-3 | 651bc93 | met |
+| Acceptance stops and restarts per channel | at least 5, at random phase, under full load | 5, 5, 6 and 8 (channels 0 to 3) planned by the case file; the bench's count (its `INFO chN: S stops, R restarts` line) is in no run record | bench `test=acceptance` | 651bc93 | met by the schedule |
+| Acceptance results against the model | running channels bit for bit, restarted ones from their first full frame | `BENCH PASS` | bench `test=acceptance` in signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.4% | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20 | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 at each level | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Setup, func and shift, slow, extracted | 0 | partition +0.237 ns, top +0.398 ns | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Hold, every mode and corner | 0 | partition +0.068 ns, top +0.017 ns | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Flat timing, both levels with SPEF, both modes and corners | 0 | setup +0.285 ns, hold +0.025 ns (fast), boundary hold +0.186 ns | own `flat_timing`, top-r2 with channel-eco7 | f77f994, e183b4f | met |
+| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.19 ns | own `pulse_width`, top-r2 with channel-eco7 | f77f994, e183b4f | met |
+| Slew, capacitance, fanout, port buffers | library and specification limits | partition: all met; top: every port buffered and slew met, 10 clock buffers at fanout 16 against 8, 8 pins over 300 fF (worst 369 fF) | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | open at the top |
+| Partition utilization | 52% | 51.97% (own `utilization`: 52.0%) | signoff-channel-4 | e183b4f | met |
+| Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-r2 | f77f994 | met |
+| Static IR drop, partition, VDD | 1.5% | 0.09% | signoff-channel-4 | e183b4f | met |
+| Static IR drop, partition, VSS | 1.5% | 0.11% | signoff-channel-4 | e183b4f | met |
+| Static IR drop, top, VDD | 1.5% | 0.72% | signoff-top-3 | f77f994 | met |
+| Static IR drop, top, VSS | 1.5% | 0.72% | signoff-top-3 | f77f994 | met |
+| Static IR drop per rail, both levels added | 3% | VDD 0.81%, VSS 0.83% (sums of the rows above) | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Die outline, fixed at RTL freeze | 4,360 x 2,180 um (9,504,800 um2) | 9,504,800 um2 | signoff-top-3 | f77f994 | met |
+| Aspect ratio | about 2:1 | 2.00 | signoff-top-3 | f77f994 | met |
+| Partition outline, fixed at RTL freeze | 1,040 x 1,760 um (1,830,400 um2) | 1,830,400 um2 | signoff-channel-4 | e183b4f | met |
+| Pin sides | partitions in a row on the south edge with the front-end buses in channel order, AXI4-Lite and AXI4-Stream north, clocks and reset mid-west | as specified | own floorplan check, top-r2 floorplan | f77f994 | met |
+| Layers | partitions Metal1 to Metal5 and TopMetal1, the top adds TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 (partition) and TopMetal2 (top) | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| DRC, partition | no marker | none, 862 rules | signoff-channel-4 | e183b4f | met |
+| LVS, partition | clean | clean | signoff-channel-4 | e183b4f | met |
+| DRC, top | no marker | none on the 590 main rules; the extra rules are left out, as at any release over 10,000 cells | signoff-top-3 | f77f994 | met |
+| LVS, top | clean | clean, with the partition taken from its passing run | signoff-top-lvs3 | f77f994 | met |
+| Antenna | clean | none at either level | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | met |
+| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, channel-eco7 and top-r2 | e183b4f, f77f994 | met |
+| Cells per partition, synthesized without ABC buffers | estimate 18,000; corrected plan 28,600 | 28,580 | channel-p7 | a0a2e40 (record) | over the estimate, at the corrected plan |
+| Cells per partition, synthesized, sign-off count | 54,000 (1.5 x 36,000) | 30,535 (logic cells 28,508, in no run record) | signoff-channel-4 | e183b4f | met |
+| Cells per partition, placed | | 34,622 | signoff-channel-4 | e183b4f | recorded |
+| Cells at the top without the partitions, synthesized without ABC buffers | estimate 14,000; corrected plan 27,100 | 27,092 | top-p9 | a0a2e40 (record) | over the estimate, at the corrected plan |
+| Cells at the top, synthesized, sign-off count | 42,000 (1.5 x 28,000) | 29,528 (logic cells 27,043, in no run record) | signoff-top-3 | f77f994 | met |
+| Cells at the top, placed | | 36,439 (in no run record) | signoff-top-3 | f77f994 | recorded |
+| Placed cells, whole chip | about 86,000 | 174,927 (4 x 34,622 + 36,439, the top's count in no run record) | signoff-channel-4, signoff-top-3 | e183b4f, f77f994 | over the estimate |
+| SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-3 | f77f994 | met |
+| Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS | signoff-channel-4 | e183b4f | met |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL in the whole run (electrical open; LVS and levels, judged before the partition had passed, pass alone) | signoff-top-3, signoff-top-lvs3 | f77f994 | open |
 
 Open, beyond the table: the top's clock tree has ten upper-level nodes with
 16 loads against the library's fanout limit of 8, which came with the trunk
 repeaters at 800 um, and eight long nets over 300 fF. An ECO on the routed top
 (`top-eco2`, `make -f flow/flow.mk top-eco`) split the clock nodes but its
 slew and capacitance repair left buffers with up to 34 loads, so it is not
-taken (`runs/signoff_pass3.rst`). The kit's extra DRC rules have not run on
-the top.
+taken (`runs/signoff_pass3.rst`).
 
 The template length stays at 64 taps. It is the only length from 32 to 96 whose
 early and late halves are each one 16-cycle half-period of the dither, which a
@@ -95,7 +133,9 @@ centred symmetric pulse needs to give zero error. The cell counts are above the
 plan's estimates; the plan's Size section gives the corrected plan by unit.
 
 The steer-loop latency is held by sign-off's own goal on the bench figure, so
-the project has no script of its own for it.
+the project has no script of its own for it. The acceptance run's length is
+set by its case file, which ends at 39,000 core cycles. The 29,132 cycles
+that sign-off records as `bench_cycles` are the workload run's.
 
 ## Use
 
@@ -115,8 +155,8 @@ Python 3, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Results go to
 | `make -f flow/flow.mk channel-abstract` | Builds the partition to GDS, runs its six ECO rounds and writes its views, one corner a session |
 | `make -f flow/flow.mk top-final` | Builds the top around the partition's views |
 | `make -f flow/flow.mk top-eco` | The top's ECO on its routed database (`top-eco2`); not taken by the hand-off or `make signoff`, see `runs/signoff_pass3.rst` |
-| `make -f flow/flow.mk handoff` | Hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and the constraints of each mode |
-| `make signoff` | Everything above from a clean checkout, the supply feed points, `signoff` on both levels and the project's own checks |
+| `make -f flow/flow.mk handoff` | Hand-off views of both levels in `build/handoff/`, after a sign-off run of each: GDS, LEF, Liberty per corner, sign-off's netlist and its SPEF per corner, and stand-alone constraints of each mode, read back in OpenSTA |
+| `make signoff` | Everything above from a clean checkout: both levels to GDS, the supply feed points, `signoff` on both levels, the hand-off views and the project's own checks |
 | `make own-checks` | The own checks alone: scan shift, utilization and channel width, insertion delay and skew, flat timing, pulse width |
 
 `.ci/run` installs what CI uses and runs `make test`.
