@@ -80,10 +80,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 # 0.051 ns short there (top-r1).
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
-# Repair at global route held the register file's long nets to 0.24 pF, but
-# the routed nets came out at up to 0.33 pF in the flow's report and 0.37 pF
-# at sign-off, against the library's 0.3 pF (top-r2). At 35% the target is
-# 0.195 pF, which leaves room for both.
+# Capacitance is repaired to 0.195 pF, under the library's 0.3 pF, to leave
+# room for sign-off's 12% more at the slow corner and for the router's
+# detours on the long nets from the register file to the partitions, which
+# reached 0.37 pF at sign-off in top-r2. The wire estimate that this repair
+# reads is corrected for Metal5 in the global route hook.
 export CAP_MARGIN = 35
 export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
@@ -109,6 +110,6 @@ export CHANNEL_VIEWS
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 
 # Routing and finish
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/partition_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 # Decap cells next to some cells break the kit's M1.b, so fill is plain.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
