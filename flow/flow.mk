@@ -97,12 +97,12 @@ channel-final: channel-route
 
 # Timing ECO on the routed partition, as a variant of its own; the links
 # name the result that the views and sign-off read
-ECO_VARIANT ?= eco7
+ECO_VARIANT ?= eco9
 ECO_SETTINGS ?=
 ECO_INPUT ?= $(CHANNEL_RESULTS)
 CHANNEL_ECO = $(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/$(ECO_VARIANT)
 PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-# Six rounds: the second mends what the first round's new wires broke.
+# Eight rounds: the second mends what the first round's new wires broke.
 # The third keeps 0.3 ns of setup where sign-off's extraction (12% more
 # capacitance at the slow corner) took 0.27 ns from the flow's slack, makes
 # delay cells on those paths smaller where hold allows, holds capacitance
@@ -120,6 +120,26 @@ ECO_ROUND4 = ECO_SETUP_MARGIN=0.3 ECO_TRIM_MARGIN=0.3 ECO_CAP_MARGIN=20 ECO_ANTE
 ECO_ROUND5 = $(ECO_ROUND4) ECO_CAPTURE_DISTANCE=25 ECO_ROUTE_ESTIMATE=1
 ECO_ROUND6 = $(ECO_ROUND4) ECO_ROUTE_ESTIMATE=1
 ECO_ROUND7 = ECO_SETUP_MARGIN=0.45 ECO_TRIM_MARGIN=0.45 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 ECO_ROUTE_ESTIMATE=1
+# The seventh round repairs on sign-off's own extraction of the sixth's
+# result, whose rules differ from the flow's: on a rebuilt partition the
+# flow's report read the formatter's worst path at -0.25 ns and sign-off at
+# -0.86 ns, on size-1 gates driving long wires, which it buffers under a
+# slew limit of 1.0 ns. It also moves register clock pins that stand over
+# 300 um from their driver to a nearer leaf.
+SIGNOFF ?= signoff
+ECO_EXTRACTION = $(CHANNEL_BUILD)/eco7_extraction
+ECO_ROUND8 = ECO_SETUP_MARGIN=0.3 ECO_TRIM_MARGIN=0.3 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 \
+  ECO_ROUTE_ESTIMATE=1 ECO_CLOCK_REACH=300 ECO_MAX_SLEW=1.0 ECO_SLOW_SPEF=$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+  ECO_FAST_SPEF=$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+# The eighth round repairs hold and the clock slew that the seventh left
+# (a scan path 0.008 ns short at the fast corner, and a register 174 um from
+# its clock driver at 151 ps against 150 ps), on sign-off's extraction of
+# the seventh's result. A register over 150 um from its clock driver goes to
+# a leaf, or takes a clock buffer of its own.
+ECO_EXTRACTION8 = $(CHANNEL_BUILD)/eco8_extraction
+ECO_ROUND9 = ECO_SETUP_MARGIN=0.3 ECO_TRIM_MARGIN=0.3 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 \
+  ECO_ROUTE_ESTIMATE=1 ECO_CLOCK_REACH=150 ECO_MAX_SLEW=1.0 ECO_SLOW_SPEF=$(ECO_EXTRACTION8)/parasitics/slow_1p08V_125C.spef \
+  ECO_FAST_SPEF=$(ECO_EXTRACTION8)/parasitics/fast_1p32V_m40C.spef
 channel-eco: channel-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_RESULTS) ECO_VARIANT=eco2
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco2 ECO_VARIANT=eco3
@@ -131,6 +151,12 @@ channel-eco: channel-final
 	  ECO_SETTINGS="$(ECO_ROUND6)"
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco6 ECO_VARIANT=eco7 \
 	  ECO_SETTINGS="$(ECO_ROUND7)"
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/dcr_channel.toml --only parasitics -j $(FLOW_CORES) --out $(ECO_EXTRACTION)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco7 ECO_VARIANT=eco8 \
+	  ECO_SETTINGS="$(ECO_ROUND8)"
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/dcr_channel.toml --only parasitics -j $(FLOW_CORES) --out $(ECO_EXTRACTION8)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco8 ECO_VARIANT=eco9 \
+	  ECO_SETTINGS="$(ECO_ROUND9)"
 
 # One ECO round on a routed level, as a variant of its own, and the links
 # to its result: $(call eco_round,SETTINGS,INPUT,OUTPUT,SDC,SLOW_LIBS,
@@ -284,9 +310,9 @@ handoff-views:
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.gds
 	for level in dcr_channel pitcairn_dcr; do \
 	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-	  for corner in slow typical fast; do \
-	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
-	  done; \
+	  cp $(SIGNOFF_OUT)/$$level/parasitics/slow_1p08V_125C.spef $(HANDOFF)/$$level/$${level}_slow.spef || exit 1; \
+	  cp $(SIGNOFF_OUT)/$$level/parasitics/typ_1p20V_25C.spef $(HANDOFF)/$$level/$${level}_typical.spef || exit 1; \
+	  cp $(SIGNOFF_OUT)/$$level/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/$$level/$${level}_fast.spef || exit 1; \
 	done
 	$(call handoff_sdc,dcr_channel,$(CHANNEL_ECO)/6_final.odb,$(CHANNEL_SLOW_LIBS),$(CHANNEL_FAST_LIBS))
 	$(call handoff_sdc,pitcairn_dcr,$(TOP_RESULTS)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
