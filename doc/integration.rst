@@ -207,6 +207,69 @@ top's 230 to 490 (own ``scan_shift``, ``channel-eco7`` and ``top-r2``).
 ``scan_en`` and ``test_mode`` must be tied low in normal operation, and
 ``scan_out`` is low while ``test_mode`` is low.
 
+The partition as the top sees it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built against the partition's Liberty views, which carry the
+clock latency from the ``ch_clk`` pin to the partition's registers as clock
+tree arcs and the port timing of its own constraints. The latency is that of
+``channel-eco9`` (``dcr_channel_latency_CORNER.txt`` beside the views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+   * - slow
+     - 1.883
+     - 1.663
+     - 2.166
+   * - typical
+     - 1.270
+     - 1.111
+     - 1.469
+   * - fast
+     - 0.927
+     - 0.810
+     - 1.082
+
+The top brings its own ``ch_clkN`` registers to the middle of the slow range
+after the partition's pin. The partition's constraints give each port a
+budget outside it, counted from its mean register arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Outside the partition, max (ns)
+     - Reason
+   * - ``fe_sample``, ``fe_frame`` in
+     - 3.2
+     - the chip's 3.0 ns plus the top's port buffer and the pin-to-pin wire
+   * - ``fe_phase0``, ``fe_phase1`` out
+     - 3.6
+     - the chip's 3.4 ns plus the same
+   * - north inputs and outputs (``stop_req``, ``stat_idle``, ``res_*``,
+       ``env_*``, ``place_*``, ``tmpl_*``, scan and test pins)
+     - 4.0
+     - about half of each path across the north edge
+   * - ``res_ready`` in
+     - 3.0
+     - a compare of two registered Gray pointers right above the edge
+   * - ``rst_n`` in
+     - 1.0, min -0.2
+     - the top's synchronizer stands at the pin, clocked within 0.3 ns of
+       the mean
+   * - ``set_*`` in
+     - 4.0, bounded by ``set_max_delay`` 15.0 with no hold check, which
+       leaves 11.0 inside
+     - static while the partition is clocked (False path, Timing exception)
+
+In ``shift`` every partition port has 10.5 ns outside it. Minimum delays are
+zero except on ``rst_n``.
+
 Reset and channel control
 -------------------------
 
@@ -311,8 +374,10 @@ Hand-off views
 --------------
 
 ``make -f flow/flow.mk handoff`` writes the views of each level into
-``build/handoff/dcr_channel/`` and ``build/handoff/pitcairn_dcr/``. The chip
-needs only the top's. The partition's are there for a rebuild of the top.
+``build/handoff/dcr_channel/`` and ``build/handoff/pitcairn_dcr/`` once
+``signoff`` has run on both levels (``make signoff`` runs it in that order).
+The chip needs only the top's. The partition's are there for a rebuild of the
+top.
 
 .. list-table::
    :header-rows: 1
@@ -324,33 +389,39 @@ needs only the top's. The partition's are there for a rebuild of the top.
        and the search SRAMs, so it stands alone.
    * - ``LEVEL.lef``
      - Abstract with the pins and an obstruction on every layer used,
-       written from the routed database with the slow corner's session.
+       written from the routed database.
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - Timing models written from the routed database and its SPEF, one
-       corner a session, on the kit's slow (1.08 V, 125 C), typical (1.20 V,
-       25 C) and fast (1.32 V, -40 C, SRAM -55 C) libraries. Arcs start from
-       an ideal input edge with no source latency. The top's are written with
-       ``scan_en`` and ``test_mode`` left free, so they hold the shift paths
-       as well.
+     - Timing models written from the routed database and the flow's own
+       extraction, one corner a session, on the kit's slow (1.08 V, 125 C),
+       typical (1.20 V, 25 C) and fast (1.32 V, -40 C, SRAM -55 C)
+       libraries. Arcs start from an ideal input edge with no source
+       latency. The top's sign-off times the partitions by these views.
    * - ``LEVEL_latency_CORNER.txt``
      - Mean, count, earliest and latest register clock latency. The
        partition's is what the top balances its ``ch_clkN`` registers to.
-       The top's mixes every clock.
    * - ``LEVEL.v``
-     - Gate netlist of the routed database, without supply pins.
-   * - ``LEVEL.spef``
-     - The flow's extraction of the routed database with the kit's rules.
+     - Sign-off's gate netlist of the routed database, without supply pins.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Sign-off's extraction of the routed layout with the kit's OpenRCX
+       rules: nominal at typical, capacitance times 1.12 at slow and 0.88 at
+       fast.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of each mode, stand-alone. Every port budget names its
-       reference pin, resolved from the routed database, so the file needs
-       no script of the project.
+     - Constraints of each mode, stand-alone, with every exception's reason
+       beside it. Port budgets count from the register whose clock arrival
+       is nearest the mean at both corners of sign-off's extraction, and the
+       file names that register, so it needs no script of the project. The
+       test controls are held at the mode's value. Each file is read back in
+       OpenSTA on the netlist and SPEF at both corners, with no unmatched
+       name and no unconstrained endpoint (``check_*.txt`` beside it).
 
-The kit's extraction rules have one corner, so all three Liberty views share
-one extraction. Sign-off extracts with 12% more capacitance at the slow
-corner and 12% less at the fast one, so the views are a little optimistic for
-setup at slow and for hold at fast. The top's Liberty times the inside of each
-partition by the partition's own view. Paths across the partition boundary
-are checked flat by the own ``flat_timing`` script.
+Sign-off reads the constraints once for each corner and picks the reference
+register at that corner alone, so its pick can differ from the hand-off's by
+one register whose arrival is equally near the mean. The Liberty views come
+from the flow's extraction, whose rules differ from sign-off's (the
+partition's worst path read -0.25 ns in the flow and -0.86 ns at sign-off
+before its last ECO rounds). The top's sign-off times the partitions by
+these views, so paths across the boundary are also timed by the own
+``flat_timing`` script, which extracts both levels and times them flat.
 
 What the block assumes of its neighbours
 ----------------------------------------

@@ -1,0 +1,85 @@
+Fourth pass: both levels rebuilt from an empty build folder
+==========================================================
+
+Every database of the earlier passes was gone, so both levels were built
+again from the committed scripts into an empty ``build/``: the partition
+with ``make -f flow/flow.mk channel-abstract`` (commit ``651bc93``, whose
+partition scripts are those of ``e183b4f``), then two more ECO rounds, and
+the top with ``make -f flow/flow.mk top-final`` on the new partition views.
+Every stage ran at 8 threads.
+
+The rebuilt partition is not the one of the third pass
+------------------------------------------------------
+
+The same scripts at the same thread count did not give the same partition.
+The flow's final report of the route before any ECO round read setup at
+-2.01 ns, and after the six rounds (``channel-eco7``) at -0.25 ns with 12
+capacitance pins over the ECO's 0.25 pF, where the third pass's
+``channel-eco7`` had passed sign-off with +0.237 ns. The register latency
+that the views give changed too (slow corner, mean 1.879 ns from 1.925,
+spread 0.40 ns from 0.54). The cause of the difference was not found.
+
+Sign-off on the rebuilt ``channel-eco7`` (whole run, stopped once the
+timing checks had failed) gave::
+
+    FAIL  electrical   15 of 19 items passed
+            slew/func/slow: 4 pins over; worst u_formatter/reads_issued[1]/D 2.765 ns (at most 2.507)
+            capacitance/func/slow: 1 pins over; worst u_formatter/reads_issued[2]/Q 319.5 fF (at most 300)
+    FAIL  slack        35 of 36 items passed
+            setup/func/slow: -0.85766 ns, u_span1/complete[27] to u_formatter/reads_issued[1]/D
+    FAIL  clocks       8 of 10 items passed
+            slew/func/typ: 229.66 ps (at most 150), u_span1/readout_odd[16]/CLK
+
+The worst path runs through ``sg13g2_o21ai_1`` and ``sg13g2_nor2b_2`` gates
+that drive wires of 130 to 190 um (0.13 to 0.19 pF) between two parts of the
+formatter 200 um apart, with 2.0 to 2.8 ns of slew. The library has the
+``o21ai`` in size 1 only, so the rounds' sizing could not mend it, and
+buffering in ``repair_timing`` on extracted nets still crashes the resizer
+(a segmentation fault in a trial). The flow's report had read the same path
+at -0.25 ns: its extraction uses the platform's rules, while sign-off uses
+the kit's OpenRCX rules with 12% more capacitance at the slow corner.
+``readout_odd[16]`` hung on an upper node of the tree, 360 um from its
+driver.
+
+Rounds eight and nine (channel-eco8, channel-eco9)
+--------------------------------------------------
+
+Both rounds repair on sign-off's own extraction of the previous round
+(``signoff run --only parasitics``, about 90 s), read for each corner
+(``ECO_SLOW_SPEF``, ``ECO_FAST_SPEF``). With it, the ECO's own timing read
+the worst path at -0.858 ns, the figure that sign-off gave. Round eight sets
+a slew limit of 1.0 ns for ``repair_design`` (``ECO_MAX_SLEW``), under which
+it buffers the size-1 gates' long nets, and moves register clock pins that
+stand more than 300 um from their driver to the nearest leaf buffer of the
+same tree with room under the fanout limit (``ECO_CLOCK_REACH``). A first
+try of that move took no account of the tree, and put two template clock
+gates and three delay-line registers on other clocks' leaves; it was stopped
+before routing and the move was limited to flip-flops on leaves below the
+same root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Sign-off setup / hold (ns)
+     - Electrical, clocks
+   * - channel-eco7 (rebuilt)
+     -
+     - -0.858 / +0.09
+     - 4 slew and 1 capacitance pins over; one clock pin at 229.66 ps
+   * - channel-eco8
+     - 211 cells resized and 133 buffers under the slew limit, 39 hold
+       buffers, 2 clock pins moved, 2,271 nets routed again
+     - +0.098 / -0.008 (one scan path at the fast corner)
+     - met; one clock pin at 151.33 ps against 150 (``u_delay/line[0][88]``,
+       174 um from a level-six node of the tree)
+   * - channel-eco9
+     - 9 clock pins moved to a leaf, 2 registers given a clock buffer of
+       their own, 8 hold buffers, 572 nets routed again
+     - +0.410 / +0.076
+     - met
+
+The figures of rounds eight and nine come from partial sign-off runs
+(``signoff-ch-eco8`` and ``signoff-ch-eco9``: slack, electrical, clocks and,
+for round nine, antenna). The utilization rose from 52.1% to 52.5%.
