@@ -357,3 +357,46 @@ and U6 settle what rows R10, R9 and R4 left open.
        that it edits, and the next round repairs on the previous round's
        extraction.
      - ``channel-eco7``. Sign-off ``electrical`` in ``signoff-channel-4``.
+   * - U10
+     - With trunk repeaters every 800 um the tree builder ended its H-tree
+       early, and ten upper nodes (each channel's register tree root, the
+       four settings clocks and two ``core_clk`` nodes) drove 16 loads
+       against the library's fanout limit of 8 (``signoff-top-3``).
+     - serious
+     - Right after the tree is built, each clock buffer over the limit is
+       cloned beside its input and its loads are shared out by position, so
+       every sink keeps the same number of stages.
+     - ``top-t1`` and the rebuilt top: ten clones, no clock net over 8
+       loads. Sign-off ``electrical`` on the rebuilt top.
+   * - U11
+     - The register file's long nets to the partitions reached 0.37 pF at
+       sign-off against the library's 0.3 pF (``signoff-top-3``). The
+       platform's wire estimate gives Metal5 0.086 fF/um, half of what
+       extraction finds (0.171 fF/um, fitted over 1,200 routed nets of
+       ``top-t1``), so repair at global route saw those nets under its
+       target.
+     - serious
+     - The top's global route hook sets Metal5 to the fitted value, and the
+       top repairs capacitance to 35% under the limit.
+     - Sign-off ``electrical`` on the rebuilt top.
+   * - U12
+     - The partition rebuilt from the same scripts came out different, and
+       its formatter missed setup by 0.86 ns at sign-off through size-1
+       gates (``o21ai``, which the library has in no other size) driving
+       wires of up to 190 um. The flow's extraction read the same path at
+       -0.25 ns, so the ECO rounds, which repaired on it, did not see the
+       miss, and timing repair can't buffer on extracted nets.
+     - serious
+     - ECO rounds eight and nine repair on sign-off's own extraction, and
+       ``repair_design`` buffers such nets under a slew limit of 1.0 ns.
+     - ``channel-eco9``. Sign-off ``slack`` and ``electrical`` in
+       ``signoff-channel-5``.
+   * - U13
+     - Registers hung on upper tree nodes or moved by an ECO stood up to
+       360 um from their clock driver, and one clock pin reached 229.66 ps
+       of slew against 150 ps.
+     - minor
+     - The ECO moves a register clock pin more than 150 um from its driver
+       to the nearest leaf of the same tree with room under the fanout
+       limit, or gives it a clock buffer of its own.
+     - ``channel-eco9``. Sign-off ``clocks`` in ``signoff-channel-5``.

@@ -97,12 +97,12 @@ channel-final: channel-route
 
 # Timing ECO on the routed partition, as a variant of its own; the links
 # name the result that the views and sign-off read
-ECO_VARIANT ?= eco9
+ECO_VARIANT ?= eco10
 ECO_SETTINGS ?=
 ECO_INPUT ?= $(CHANNEL_RESULTS)
 CHANNEL_ECO = $(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/$(ECO_VARIANT)
 PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-# Eight rounds: the second mends what the first round's new wires broke.
+# Nine rounds: the second mends what the first round's new wires broke.
 # The third keeps 0.3 ns of setup where sign-off's extraction (12% more
 # capacitance at the slow corner) took 0.27 ns from the flow's slack, makes
 # delay cells on those paths smaller where hold allows, holds capacitance
@@ -140,6 +140,15 @@ ECO_EXTRACTION8 = $(CHANNEL_BUILD)/eco8_extraction
 ECO_ROUND9 = ECO_SETUP_MARGIN=0.3 ECO_TRIM_MARGIN=0.3 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 \
   ECO_ROUTE_ESTIMATE=1 ECO_CLOCK_REACH=150 ECO_MAX_SLEW=1.0 ECO_SLOW_SPEF=$(ECO_EXTRACTION8)/parasitics/slow_1p08V_125C.spef \
   ECO_FAST_SPEF=$(ECO_EXTRACTION8)/parasitics/fast_1p32V_m40C.spef
+# The ninth round moves the registers that the tree builder hung on upper
+# nodes of the tree, where the net also drives the next level of buffers, to
+# a leaf: those 14 registers were clocked one stage early and set ch_clk's
+# skew through the partition at 0.609 ns against 0.6.
+ECO_EXTRACTION9 = $(CHANNEL_BUILD)/eco9_extraction
+ECO_ROUND10 = ECO_SETUP_MARGIN=0.3 ECO_TRIM_MARGIN=0.3 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_PORTS_AFTER_REPAIR=1 \
+  ECO_ROUTE_ESTIMATE=1 ECO_CLOCK_REACH=150 ECO_CLOCK_EARLY=1 ECO_MAX_SLEW=1.0 \
+  ECO_SLOW_SPEF=$(ECO_EXTRACTION9)/parasitics/slow_1p08V_125C.spef \
+  ECO_FAST_SPEF=$(ECO_EXTRACTION9)/parasitics/fast_1p32V_m40C.spef
 channel-eco: channel-final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_RESULTS) ECO_VARIANT=eco2
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco2 ECO_VARIANT=eco3
@@ -157,6 +166,9 @@ channel-eco: channel-final
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/dcr_channel.toml --only parasitics -j $(FLOW_CORES) --out $(ECO_EXTRACTION8)
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco8 ECO_VARIANT=eco9 \
 	  ECO_SETTINGS="$(ECO_ROUND9)"
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/dcr_channel.toml --only parasitics -j $(FLOW_CORES) --out $(ECO_EXTRACTION9)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-eco-step ECO_INPUT=$(CHANNEL_BUILD)/results/ihp-sg13g2/dcr_channel/eco9 ECO_VARIANT=eco10 \
+	  ECO_SETTINGS="$(ECO_ROUND10)"
 
 # One ECO round on a routed level, as a variant of its own, and the links
 # to its result: $(call eco_round,SETTINGS,INPUT,OUTPUT,SDC,SLOW_LIBS,

@@ -20,7 +20,8 @@
 # ECO_CAPTURE_DISTANCE, in um, beyond which a register on a macro output is
 # moved next to the pin; ECO_MAX_SLEW, a slew limit for repair_design in ns;
 # ECO_CLOCK_REACH, in um, beyond which a register's
-# clock pin goes over to a nearer leaf; ECO_SLOW_SPEF and ECO_FAST_SPEF, an
+# clock pin goes over to a nearer leaf, and ECO_CLOCK_EARLY, which moves
+# registers on upper tree nodes to a leaf as well; ECO_SLOW_SPEF and ECO_FAST_SPEF, an
 # extraction for each corner; and ECO_ROUTE_ESTIMATE, which repairs slew and
 # capacitance again on a global route of the edited nets.
 proc eco_setting { name default } {
@@ -191,93 +192,11 @@ if { [eco_setting ECO_CLOCK_FANOUT ""] ne "" } {
   split_clock_fanout $block [eco_setting ECO_CLOCK_FANOUT ""]
 }
 
-# Registers far from their clock driver (ECO_CLOCK_REACH, in um)
-# A register that the tree builder hung on an upper node, or that an
-# earlier round moved, can stand hundreds of um from its driver, and its
-# clock pin then misses sign-off's clock slew limit (u_span1's readout_odd[16]
-# at 230 ps against 150 ps, 360 um away). It goes over to the nearest leaf
-# buffer of the same tree, below the same root and clock gate, that has room
-# under the fanout limit, or takes a clock buffer of its own where no such
-# leaf is near. Clock gates stay where the tree builder put them.
-proc clock_root { net } {
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-proc move_far_clock_pins { block reach limit } {
-  set dbu [$block getDbUnitsPerMicron]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if { [string match clkbuf_leaf_* [$inst getName]] } {
-      set output [[$inst findITerm X] getNet]
-      if { $output != "NULL" } {
-        lappend leaves [list $output [clock_root $output]]
-      }
-    }
-  }
-  set moved 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set root [clock_root $net]
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
-           || ![string match sg13g2_*df* [$master getName]] } {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if { abs($x - $driver_x) + abs($y - $driver_y) <= $reach * $dbu } {
-        continue
-      }
-      set best ""
-      set best_distance [expr {$reach * $dbu}]
-      foreach leaf $leaves {
-        lassign $leaf output leaf_root
-        if { $output == $net || $leaf_root != $root } {
-          continue
-        }
-        set loads [llength [lmap load [$output getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
-        lassign [[$output getFirstOutput] getAvgXY] found leaf_x leaf_y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if { $loads < $limit && $distance < $best_distance } {
-          set best $output
-          set best_distance $distance
-        }
-      }
-      if { $best eq "" } {
-        # No leaf near enough: the register gets a clock buffer of its own
-        dict set ::rewired [$net getName] $net
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [get_pins [sta_pin_name $iterm]] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name clock_reach_$moved -net_name clock_reach_${moved}_net
-        utl::info FLW 18 "[[$iterm getInst] getName] has no leaf of its tree within $reach um and takes a clock buffer."
-        incr moved
-        continue
-      }
-      dict set ::rewired [$net getName] $net
-      dict set ::rewired [$best getName] $best
-      $iterm disconnect
-      $iterm connect $best
-      utl::info FLW 19 [format "%s moved to %s, %.1f um away." [[$iterm getInst] getName] [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
-      incr moved
-    }
-  }
-  utl::info FLW 20 "$moved register clock pins moved to a nearer leaf or given a clock buffer."
-}
+# Register clock pins far from their driver (ECO_CLOCK_REACH, in um) or one
+# stage early (ECO_CLOCK_EARLY) go over to a leaf of their tree
 if { [eco_setting ECO_CLOCK_REACH ""] ne "" } {
-  move_far_clock_pins $block [eco_setting ECO_CLOCK_REACH ""] 8
+  source [file dirname [info script]]/clock_sinks.tcl
+  move_clock_sinks $block [eco_setting ECO_CLOCK_REACH ""] 8 [eco_setting ECO_CLOCK_EARLY 0]
 }
 
 # Capacitance is held to 0.25 pF here, under the library's 0.3 pF, because
