@@ -213,7 +213,7 @@ The partition as the top sees it
 The top was built against the partition's Liberty views, which carry the
 clock latency from the ``ch_clk`` pin to the partition's registers as clock
 tree arcs and the port timing of its own constraints. The latency is that of
-``channel-eco9`` (``dcr_channel_latency_CORNER.txt`` beside the views):
+``channel-eco10`` (``dcr_channel_latency_CORNER.txt`` beside the views):
 
 .. list-table::
    :header-rows: 1
@@ -224,16 +224,16 @@ tree arcs and the port timing of its own constraints. The latency is that of
      - Latest (ns)
    * - slow
      - 1.883
-     - 1.663
-     - 2.166
+     - 1.786
+     - 2.275
    * - typical
-     - 1.270
-     - 1.111
-     - 1.469
+     - 1.271
+     - 1.187
+     - 1.545
    * - fast
-     - 0.927
-     - 0.810
-     - 1.082
+     - 0.928
+     - 0.859
+     - 1.144
 
 The top brings its own ``ch_clkN`` registers to the middle of the slow range
 after the partition's pin. The partition's constraints give each port a

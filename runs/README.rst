@@ -6,7 +6,11 @@ of the partition, ``channel-r1`` its first clock tree and route, ``channel-s1``
 and ``channel-s2`` the two outline runs, ``channel-eco1`` to ``channel-eco7``
 the ECOs on the routed partition, ``top-r1`` and ``top-r2`` the routed tops
 on the first and second top floorplans, and ``top-eco1`` and ``top-eco2`` the
-ECOs on them. A sign-off row whose stage names checks ran only those.
+ECOs on them. The fourth pass rebuilt both levels in an empty build folder:
+its partition runs keep the ECO names (``channel-eco7`` rebuilt, then
+``channel-eco8`` to ``channel-eco10``), ``top-t1`` is a trial top on the
+partition's clock-tree views and ``top-b1`` and ``top-b2`` the tops built on
+``channel-eco9`` and ``channel-eco10``. A sign-off row whose stage names checks ran only those.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
@@ -314,6 +318,69 @@ unless a row says otherwise.
      - 0
      - same 10 fanout pins
      - ``signoff_pass3.rst``
+   * - channel-eco7, rebuilt (fourth pass)
+     - GDS after the sixth ECO round, from an empty build folder
+     - -0.858 (sign-off)
+     - -1.48
+     - +0.09 fast (sign-off)
+     - 0
+     - 0
+     - 52.1%
+     - ``rebuild_pass4.rst``
+   * - top-t1 (on the partition's clock-tree views)
+     - GDS less the partition's layout; flow report
+     - +0.369 (flow)
+     - 0
+     - +0.027 (flow)
+     - 0
+     - 0
+     - 10 clock buffers cloned; worst pin 0.28 pF
+     - ``rebuild_pass4.rst``
+   * - channel-eco8 (on channel-eco7)
+     - GDS after the seventh ECO round
+     - +0.098 (sign-off)
+     - 0
+     - -0.008 fast (sign-off)
+     - 0
+     - 0
+     - 52.4%
+     - ``rebuild_pass4.rst``
+   * - channel-eco9 (on channel-eco8)
+     - GDS after the eighth ECO round
+     - +0.410 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 0
+     - 0
+     - 52.5%
+     - ``rebuild_pass4.rst``
+   * - signoff-channel-5 (on channel-eco9)
+     - whole sign-off: SIGNOFF PASS
+     - +0.410
+     - 0
+     - +0.076
+     -
+     - 0 (sign-off, all rules)
+     - 52.5%
+     - ``rebuild_pass4.rst``
+   * - top-b1 (on channel-eco9's views)
+     - GDS; slack, electrical and clocks alone
+     - +0.502 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0
+     - own skew check failed: core_clk 0.533, ch_clk 0.609 ns
+     - ``rebuild_pass4.rst``
+   * - channel-eco10 (on channel-eco9)
+     - GDS after the ninth ECO round
+     - +0.464 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 0
+     - 0
+     - 52.5%
+     - ``rebuild_pass4.rst``
 
 Other records: ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are

@@ -41,8 +41,8 @@ the kit's OpenRCX rules with 12% more capacitance at the slow corner.
 ``readout_odd[16]`` hung on an upper node of the tree, 360 um from its
 driver.
 
-Rounds eight and nine (channel-eco8, channel-eco9)
---------------------------------------------------
+Rounds eight to ten (channel-eco8 to channel-eco10)
+---------------------------------------------------
 
 Both rounds repair on sign-off's own extraction of the previous round
 (``signoff run --only parasitics``, about 90 s), read for each corner
@@ -80,6 +80,28 @@ same root.
      - +0.410 / +0.076
      - met
 
-The figures of rounds eight and nine come from partial sign-off runs
-(``signoff-ch-eco8`` and ``signoff-ch-eco9``: slack, electrical, clocks and,
-for round nine, antenna). The utilization rose from 52.1% to 52.5%.
+   * - channel-eco10
+     - 16 registers on upper nodes of the tree moved to a leaf, 137 nets
+       routed again
+     - +0.464 / +0.076
+     - met
+
+The figures of rounds eight to ten come from partial sign-off runs
+(``signoff-ch-eco8`` to ``signoff-ch-eco10``: slack, electrical, clocks and,
+from round nine, antenna). The utilization rose from 52.1% to 52.5%.
+
+``channel-eco9`` passed sign-off whole (``signoff-channel-5``, DRC on all
+rules in 2,314 s), but the own ``insertion_delay_skew`` on the top built
+from it failed: ch_clk skew 0.609 ns in every channel against 0.6. The
+latest sink was a span SRAM's clock pin and the earliest eight were
+registers that the tree builder had hung on level-six nodes of the
+partition's tree, nets that also drive the leaf buffers, so those registers
+were clocked one stage early. The same held at the top, where two
+``u_search1`` registers on a level-three node of a gated tree set
+``core_clk``'s skew at 0.533 ns against 0.5. Round ten moves every register
+on such a net to the nearest leaf of the same tree with room under the
+fanout limit (``ECO_CLOCK_EARLY``; 16 moved, none needed a buffer), and the
+top's clock hook does the same right after the tree is built. The
+partition's register latency at the slow corner went from 1.663 to
+2.166 ns to 1.786 to 2.275 ns, the latest now a register that went to the
+SRAMs' delayed branch, which is no later than the SRAM pins themselves.

@@ -43,7 +43,9 @@ proc sink_count { net } {
   return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
 }
 
-proc move_clock_sinks { block reach limit early } {
+# refresh runs before each buffer insertion: with placement estimates, the
+# resizer refuses to insert on a design whose nets changed since the last one.
+proc move_clock_sinks { block reach limit early {refresh {}} } {
   set dbu [$block getDbUnitsPerMicron]
 
   # Leaves: with early set, every buffered clock net that drives no further
@@ -104,6 +106,7 @@ proc move_clock_sinks { block reach limit early } {
         dict set ::rewired [$net getName] $net
       }
       if { $best eq "" } {
+        eval $refresh
         insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
           -load_pins [get_pins $name/[[$iterm getMTerm] getName]] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \

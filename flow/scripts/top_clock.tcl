@@ -78,11 +78,12 @@ proc clone_clock_fanout { block limit } {
   utl::info FLW 17 "$added clock buffers cloned to hold the fanout limit of $limit."
 }
 clone_clock_fanout $block 8
+estimate_parasitics -placement
 
 # Registers on upper nodes of a tree, one stage early, and registers far
 # from their driver go over to a leaf (the partition's ECO does the same)
 source [file dirname [info script]]/clock_sinks.tcl
-move_clock_sinks $block 150 8 1
+move_clock_sinks $block 150 8 1 {estimate_parasitics -placement}
 estimate_parasitics -placement
 
 # Trunks
