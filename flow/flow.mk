@@ -234,25 +234,6 @@ top-final: top-route
 	ln -sfn $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/6_final.odb
 	ln -sfn $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 
-# Timing and electrical ECO on the routed top, with the same script as the
-# partition's: clock buffers split to the fanout limit of 8 (the tree
-# builder left ten upper-level nodes with 16 loads), slew and capacitance
-# 20% under the limits, and hold, with the whole top routed again after the
-# edits. The flow buffers every port before
-# placement now, so the ECO's port step is off (every port skipped), and the
-# floorplan blocks the rows that the grid doesn't reach, so the ECO needs no
-# placement rules of its own. This target links build/pitcairn_dcr/6_final.*
-# to the ECO's result.
-TOP_ECO_VARIANT = eco
-TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_CAP_MARGIN=20 ECO_ANTENNA_ITERS=3 ECO_SRAM_BUFFERS=0 \
-  ECO_FULL_REROUTE=1 ECO_PORT_SKIP=* ECO_CLOCK_FANOUT=8
-top-eco: top-final
-	$(MAKE) -f $(FLOW_DIR)/flow.mk top-eco-step
-
-top-eco-step:
-	$(call eco_round,$(TOP_ECO_SETTINGS),$(TOP_RESULTS),$(TOP_ECO),$(TOP_SDC),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_BUILD)/logs/ihp-sg13g2/pitcairn_dcr/$(TOP_ECO_VARIANT)/6_0_eco.log,$(TOP_ORFS),$(TOP_ECO_VARIANT),$(TOP_BUILD))
-
 TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/dcr_channel_slow.lib
 TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

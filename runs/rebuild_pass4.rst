@@ -105,3 +105,64 @@ top's clock hook does the same right after the tree is built. The
 partition's register latency at the slow corner went from 1.663 to
 2.166 ns to 1.786 to 2.275 ns, the latest now a register that went to the
 SRAMs' delayed branch, which is no later than the SRAM pins themselves.
+
+The top
+-------
+
+``top-t1`` was a trial on the partition's clock-tree views, run to the
+flow's final report while the partition's ECO rounds went on. It showed that
+cloning the ten clock buffers over the fanout limit right after the tree is
+built holds (ten clones in the tree step, still there after global and
+detailed routing, no clock net over eight loads), where the split of
+``top-r3`` had been lost. It also showed the register file's nets to the
+partitions still at up to 0.28 pF after routing (``place14382``, a
+``sg13g2_buf_1`` on ``setting_accum[1]`` to ``u_ch3``, 1 mm along the
+strip). A least-squares fit of the flow's extraction against each routed
+net's length by layer, over 1,200 nets, gave::
+
+    Metal2 0.178  Metal3 0.147  Metal4 0.122  Metal5 0.171 fF/um
+
+against the platform's 0.169, 0.183, 0.166 and 0.086, so the repair at
+global route read long Metal5 nets at half their load. The top's global
+route hook now sets Metal5 to 0.171 fF/um. A first top on the rebuilt
+``channel-eco7`` views was stopped in global routing when the partition was
+found to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Sign-off (partial: slack, electrical, clocks)
+     - Own ``insertion_delay_skew``
+   * - top-b1 (channel-eco9 views)
+     - clones, Metal5 estimate, capacitance repaired to 35% under the limit
+     - setup +0.502, hold +0.027 ns; electrical and clocks met
+     - core_clk skew 0.533 ns (two ``u_search1`` registers on a level-three
+       node of a gated tree), ch_clk 0.609 ns (the partition's)
+   * - top-b2 (channel-eco10 views)
+     - every register on a net that also drives buffers moved to a leaf
+       (137 moved, 86 of them given a clock buffer)
+     - hold -0.108 ns at a search SRAM's ``B_DIN`` (slow) and -0.058 ns
+       (fast, 14 endpoints); ``wire16641`` at fanout 16
+     - not run; whole run stopped
+   * - top-b3
+     - only nets with at most two registers, reach 400 um (8 moved)
+     - setup +0.385, hold +0.002 ns; ``wire16525`` at fanout 16;
+       ``cfg_clk`` port skew 0.638 ns, a register moved onto a sink-only
+       net of a short branch
+     - not finished
+   * - top-b4
+     - moves only onto the tree builder's leaf buffers; partition outputs
+       with more than eight gates split under buffers before global routing
+     - see below
+     - see below
+
+In ``top-b3`` the fanout miss was ``res_data[45]`` of ``u_ch2`` into the 16
+gates of the result FIFO, each with its antenna diode: the repair at global
+route buffered the long wire with all 32 loads behind one ``sg13g2_buf_8``.
+Sign-off counts the diodes as capacitance only, so it saw 16. In ``top-b4``
+the global route hook splits every partition output with more than eight
+gates by position into groups of at most eight, each with the diodes beside
+it, behind a ``sg13g2_buf_4`` (183 buffers on the clock-tree database of
+``top-b3``).

@@ -45,7 +45,22 @@ proc sink_count { net } {
 
 # refresh runs before each buffer insertion: with placement estimates, the
 # resizer refuses to insert on a design whose nets changed since the last one.
-proc move_clock_sinks { block reach limit early {refresh {}} } {
+# named takes only the tree builder's leaf buffers as leaves, since a net
+# that drives only sinks can also hang from a low level of a short branch.
+# stray, when above 0, leaves early registers alone on a net that carries
+# more of them than that, as on the top's leaf nets that the tree builder's
+# delay buffers branch from.
+proc register_count { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc move_clock_sinks { block reach limit early {refresh {}} {stray 0} {named 0} } {
   set dbu [$block getDbUnitsPerMicron]
 
   # Leaves: with early set, every buffered clock net that drives no further
@@ -59,7 +74,7 @@ proc move_clock_sinks { block reach limit early {refresh {}} } {
     if { $output == "NULL" || [$output getSigType] ne "CLOCK" } {
       continue
     }
-    if { $early ? ![drives_clock_buffers $output] && [sink_count $output] > 0 : [string match clkbuf_leaf_* [$inst getName]] } {
+    if { $early && !$named ? ![drives_clock_buffers $output] && [sink_count $output] > 0 : [string match clkbuf_leaf_* [$inst getName]] } {
       lappend leaves [list $output [clock_root $output]]
     }
   }
@@ -76,7 +91,7 @@ proc move_clock_sinks { block reach limit early {refresh {}} } {
     lassign [$driver getAvgXY] found driver_x driver_y
     set root [clock_root $net]
     set upper [expr {$early && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] \
-      && [drives_clock_buffers $net]}]
+      && [drives_clock_buffers $net] && ($stray == 0 || [register_count $net] <= $stray)}]
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"

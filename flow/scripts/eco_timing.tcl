@@ -15,7 +15,6 @@
 # ECO_PORTS_AFTER_REPAIR, which buffers the ports again after hold repair;
 # ECO_SRAM_BUFFERS (1 by default), the buffers at far macro inputs below;
 # ECO_PORT_SKIP, a pattern of ports that get no buffer;
-# ECO_CLOCK_FANOUT, the fanout limit that clock buffers are split to;
 # ECO_KEEPOUT_TCL, a level's own placement rules for the ECO;
 # ECO_CAPTURE_DISTANCE, in um, beyond which a register on a macro output is
 # moved next to the pin; ECO_MAX_SLEW, a slew limit for repair_design in ns;
@@ -144,53 +143,6 @@ proc buffer_ports { block } {
   utl::info FLW 8 "$count ports buffered."
 }
 buffer_ports $block
-
-# Clock buffers over the library's fanout limit (ECO_CLOCK_FANOUT): the tree
-# builder's upper levels came out with 16 loads at the top, where its
-# repeaters stand 800 um apart. Their loads are split by position into
-# groups of at most the limit, each behind a clock buffer of its own, so
-# every load of that node gets the same extra stage.
-proc split_clock_fanout { block limit } {
-  set dbu [$block getDbUnitsPerMicron]
-  set added 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $x $y $iterm]
-      }
-    }
-    if { [llength $loads] <= $limit } {
-      continue
-    }
-    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    set sorted [lsort -real -index 0 $loads]
-    for { set group 0 } { $group < $groups } { incr group } {
-      set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      set xs [lmap member $members {lindex $member 0}]
-      set ys [lmap member $members {lindex $member 1}]
-      set location [list [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}] \
-                         [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]]
-      set pins [lmap member $members {get_pins [sta_pin_name [lindex $member 2]]}]
-      insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins -location $location \
-        -buffer_name clock_split_$added -net_name clock_split_${added}_net
-      incr added
-    }
-  }
-  utl::info FLW 16 "$added clock buffers added under nodes over the fanout limit."
-}
-if { [eco_setting ECO_CLOCK_FANOUT ""] ne "" } {
-  split_clock_fanout $block [eco_setting ECO_CLOCK_FANOUT ""]
-}
 
 # Register clock pins far from their driver (ECO_CLOCK_REACH, in um) or one
 # stage early (ECO_CLOCK_EARLY) go over to a leaf of their tree

@@ -80,10 +80,15 @@ proc clone_clock_fanout { block limit } {
 clone_clock_fanout $block 8
 estimate_parasitics -placement
 
-# Registers on upper nodes of a tree, one stage early, and registers far
-# from their driver go over to a leaf (the partition's ECO does the same)
+# Stray registers on branching nodes of a tree, one stage early, go over to
+# a leaf (two u_search1 registers set core_clk's skew at 0.533 ns in top-b1).
+# Moving every register on a net that also drives buffers, as the
+# partition's ECO does, moved 137 here and cost 0.11 ns of hold at an SRAM
+# input (top-b2), so only nets with at most two registers are touched, and
+# only the tree builder's leaf buffers take them: a sink-only net of a short
+# cfg_clk branch left one register 0.64 ns before the mean (top-b3).
 source [file dirname [info script]]/clock_sinks.tcl
-move_clock_sinks $block 150 8 1 {estimate_parasitics -placement}
+move_clock_sinks $block 400 8 1 {estimate_parasitics -placement} 2 1
 estimate_parasitics -placement
 
 # Trunks
