@@ -400,3 +400,18 @@ and U6 settle what rows R10, R9 and R4 left open.
        to the nearest leaf of the same tree with room under the fanout
        limit, or gives it a clock buffer of its own.
      - ``channel-eco9``. Sign-off ``clocks`` in ``signoff-channel-5``.
+   * - U14
+     - Registers that the tree builder hung on branching nodes, nets that
+       also drive the next level of buffers, were clocked one stage early:
+       eight in the partition set ch_clk's skew at 0.609 ns against 0.6, and
+       two stray ``u_search1`` registers at the top set core_clk's at
+       0.533 ns against 0.5 (``top-b1``).
+     - serious
+     - The partition's tenth ECO round moves every register on such a net to
+       the nearest leaf of its tree. The top's tree step moves only registers
+       that stand alone on such a net (at most two), onto the tree builder's
+       leaf buffers: moving all of them cost 0.11 ns of hold (``top-b2``),
+       and a sink-only net of a short branch was no leaf (``top-b3``).
+     - Own ``insertion_delay_skew`` on ``top-b4`` with ``channel-eco10``:
+       core_clk 0.412 ns, ch_clk 0.490 to 0.541 ns. Sign-off ``clocks`` in
+       ``signoff-top-4``.

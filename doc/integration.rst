@@ -13,11 +13,9 @@ coarse searches, the register file and the stream arbiter. What the ports and
 registers do is specified in the interface document. This note covers what
 the chip needs in order to place, clock, supply and drive the block.
 
-The figures come from the routed partition ``channel-eco7``, the routed top
-``top-r2`` and their sign-off runs ``signoff-channel-4``, ``signoff-top-3``
-and ``signoff-top-lvs3``. The partition is signed off. The top is not yet,
-because its electrical check is open on ten clock buffers over the fanout
-limit and eight long nets over 300 fF.
+The figures come from the routed partition ``channel-eco10``, the routed top
+``top-b4`` and their sign-off runs ``signoff-channel-6`` and ``signoff-top-4``,
+both SIGNOFF PASS.
 
 Outline and pins
 ----------------
@@ -25,7 +23,7 @@ Outline and pins
 The LEF obstructs every layer that the block uses over its whole outline,
 Metal1 to TopMetal2, so the chip routes nothing across it. Signals use
 Metal2 to Metal5 at both levels. Positions below are those of the floorplan
-that ``top-r2`` was built from, with the origin at the lower left corner. The
+that ``top-b4`` was built from, with the origin at the lower left corner. The
 LEF is the reference for every pin.
 
 .. list-table::
@@ -106,8 +104,8 @@ Insertion delay
 The specification has the front-end and DMA neighbours balanced to
 2.7 ns of insertion on ``core_clk`` and ``cfg_clk`` and 4.6 ns on ``ch_clkN``
 through the partition. We measured the flat chip with both levels'
-parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-r2``
-with ``channel-eco7``):
+parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-b4``
+with ``channel-eco10``):
 
 .. list-table::
    :header-rows: 1
@@ -120,30 +118,29 @@ with ``channel-eco7``):
    * - ``core_clk``
      - DMA on AXI4-Stream
      - 2.7
-     - 2.385
-     - 0.457
+     - 2.403
+     - 0.412
    * - ``cfg_clk``
      - host on AXI4-Lite
      - 2.7
-     - 1.607
-     - 0.140
+     - 1.629
+     - 0.204
    * - ``ch_clkN``
      - front-end N
      - 4.6
-     - 3.419 to 4.089 over the four channels
-     - 0.589 in each channel
+     - 3.443 to 4.110 over the four channels
+     - 0.490 (channels 0 to 2), 0.541 (channel 3)
 
 Insertion is the latest register or SRAM clock pin, and skew the spread from
 the earliest. The port budgets count from the mean clock arrival at the
 block's own registers, not from the pin, because the neighbours are balanced
-to the same insertion. The registers at the ports stand within 0.23 ns of
-that mean (sign-off ``clocks``, ``signoff-top-3``). The own script prints
-the mean as well, but the record of ``top-r2`` does not hold it, so it is not
-given here. If a neighbour is clocked later than our mean, the difference is
+to the same insertion. Sign-off's ``clocks`` check holds the registers at
+the ports within its port skew limit of that mean (``signoff-top-4``). The
+mean itself is printed by the own script and is not in a run record, so it
+is not given here. If a neighbour is clocked later than our mean, the difference is
 taken from the block's setup margin at its inputs, and if earlier, from the
-margin at its outputs. Note that the worst setup path of the top,
-``m_axis_tready`` into the stream skid buffer, has only +0.398 ns
-(``signoff-top-3``), so the DMA side should be balanced to our mean
+margin at its outputs. The top's worst setup slack is +0.381 ns at the slow
+corner (``signoff-top-4``), so the DMA side should be balanced to our mean
 ``core_clk`` arrival and not simply to the 2.7 ns limit.
 
 Port timing
@@ -195,15 +192,15 @@ the reference edge.
 
 In ``shift`` every port has 8.0 ns (20% of 40 ns). Every switching port has a
 buffer of its own. At these budgets the top meets setup by
-+0.398 ns and hold by +0.017 ns (``signoff-top-3``), and flat across both
-levels by +0.285 ns and +0.025 ns (own ``flat_timing``, ``top-r2`` with
-``channel-eco7``). Slack per interface is not in the records.
++0.381 ns and hold by +0.008 ns (``signoff-top-4``), and flat across both
+levels by +0.429 ns and +0.015 ns (own ``flat_timing``, ``top-b4`` with
+``channel-eco10``). Slack per interface is not in the records.
 
 Scan has 48 chains, each in one clock domain. Bits [31:0] are the
 partitions' (8 per channel, channel 0 in [7:0]), [37:32] the top's
 ``core_clk`` chains, [39:38] its ``cfg_clk`` chains and [41:40] to [47:46]
 two per channel clock. The partition's chains hold 489 or 490 flops and the
-top's 230 to 490 (own ``scan_shift``, ``channel-eco7`` and ``top-r2``).
+top's 230 to 490 (own ``scan_shift``, ``channel-eco10`` and ``top-b4``).
 ``scan_en`` and ``test_mode`` must be tied low in normal operation, and
 ``scan_out`` is low while ``test_mode`` is low.
 
@@ -330,18 +327,18 @@ other feed is counted.
      - Metal1 rails, TopMetal1 straps 2.2 um wide at 50.4 um, TopMetal2 straps over everything
      - both ends of every TopMetal2 strap
      - 1.5%
-     - 0.72% / 0.72%
-     - ``signoff-top-3``
+     - 0.81% / 0.82%
+     - ``signoff-top-4``
    * - Partition
      - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps 2.2 um wide at 50.4 um
      - 1,435 points where the top's TopMetal2 straps cross its TopMetal1
      - 1.5%
-     - 0.09% / 0.11%
-     - ``signoff-channel-4``
+     - 0.11% / 0.11%
+     - ``signoff-channel-6``
 
 The specification's 3% per rail is shared as 1.5% for each level, because
-the drops of the two levels add. Together they come to 0.81% on VDD and
-0.83% on VSS. The drop in the chip's own grid up to the strap ends is not
+the drops of the two levels add. Together they come to 0.92% on VDD and
+0.93% on VSS. The drop in the chip's own grid up to the strap ends is not
 part of either figure. Rows that no TopMetal1 strap reaches are blocked, so
 no cell draws current far along a Metal1 rail.
 
@@ -354,21 +351,19 @@ Power
    * - Level
      - Power (mW)
      - Run
-   * - Top (``pitcairn_dcr``)
-     - 51.3
-     - ``signoff-top-3``
-   * - Partition (``dcr_channel``, instance ``u_ch0``)
-     - 30.2
-     - ``signoff-channel-4``
+   * - Whole block (``pitcairn_dcr``), each partition at its own figure
+     - 173.5
+     - ``signoff-top-4``
+   * - One partition (``dcr_channel``)
+     - 30.31
+     - ``signoff-channel-6``
 
 Both figures are sign-off's, at the typical corner, with the activity of the
 gate-level bench run ``test=workload``. That run loads templates for both
 echoes of every channel and then has all four channels tracking two echoes
-with A = 4 for 13 frames on a free stream, 29,132 core cycles. The run
-record does not say how much of the partitions the top's figure counts. It
-is below the four partitions' 121 mW, so it cannot hold them at their own
-figure. We take about 172 mW for the whole block (51.3 + 4 x 30.2 mW), but
-that sum is an estimate that no run has made.
+with A = 4 for 13 frames on a free stream, 29,132 core cycles. The top's
+figure counts each partition with the 30.31 mW of the partition's own run,
+so the top's own logic, clock tree and SRAMs take about 52 mW of it.
 
 Hand-off views
 --------------

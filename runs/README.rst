@@ -9,8 +9,8 @@ on the first and second top floorplans, and ``top-eco1`` and ``top-eco2`` the
 ECOs on them. The fourth pass rebuilt both levels in an empty build folder:
 its partition runs keep the ECO names (``channel-eco7`` rebuilt, then
 ``channel-eco8`` to ``channel-eco10``), ``top-t1`` is a trial top on the
-partition's clock-tree views and ``top-b1`` and ``top-b2`` the tops built on
-``channel-eco9`` and ``channel-eco10``. A sign-off row whose stage names checks ran only those.
+partition's clock-tree views, ``top-b1`` the top built on ``channel-eco9`` and
+``top-b2`` to ``top-b4`` those built on ``channel-eco10``. A sign-off row whose stage names checks ran only those.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
@@ -381,9 +381,63 @@ unless a row says otherwise.
      - 0
      - 52.5%
      - ``rebuild_pass4.rst``
+   * - signoff-channel-6 (on channel-eco10)
+     - whole sign-off: SIGNOFF PASS
+     - +0.464
+     - 0
+     - +0.076
+     -
+     - 0 (sign-off, 862 rules)
+     - 52.5%
+     - ``rebuild_pass4.rst``
+   * - top-b2 (on channel-eco10's views)
+     - GDS; sign-off whole run stopped after slack and electrical
+     - 
+     - 
+     - -0.108 slow / -0.058 fast (sign-off)
+     - 0
+     - 0
+     - 137 clock pins moved; fanout 16 at ``wire16641``
+     - ``rebuild_pass4.rst``
+   * - top-b3
+     - GDS; slack, electrical and clocks alone
+     - +0.385 (sign-off)
+     - 0
+     - +0.002 (sign-off)
+     - 0
+     - 0
+     - fanout 16 at ``wire16525``; cfg_clk port skew 0.638 ns
+     - ``rebuild_pass4.rst``
+   * - top-b4
+     - GDS
+     - +0.393 (flow)
+     - 0
+     - +0.017 (flow)
+     - 0
+     - 0
+     - 37,213 cells
+     - ``rebuild_pass4.rst``
+   * - signoff-top-4 (on top-b4, GDS merged with channel-eco10)
+     - whole sign-off after signoff-channel-6: SIGNOFF PASS
+     - +0.381
+     - 0
+     - +0.008
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.82%
+     - ``rebuild_pass4.rst``
+   * - release-channel-1 (on channel-eco10)
+     - ``signoff run --release``: SIGNOFF PASS
+     - +0.464
+     - 0
+     - +0.076
+     -
+     - 0 (sign-off, 862 rules)
+     - 
+     - ``rebuild_pass4.rst``
 
 Other records: ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are
 ``dcr_channel_place.png`` (channel-p7), ``pitcairn_dcr_place.png`` (top-p9),
-``dcr_channel_route.png`` (channel-eco7, fill cells left out) and
-``pitcairn_dcr_route.png`` (top-r2).
+``dcr_channel_route.png`` (channel-eco10, fill cells left out) and
+``pitcairn_dcr_route.png`` (top-b4).

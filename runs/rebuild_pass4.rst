@@ -1,5 +1,5 @@
 Fourth pass: both levels rebuilt from an empty build folder
-==========================================================
+===========================================================
 
 Every database of the earlier passes was gone, so both levels were built
 again from the committed scripts into an empty ``build/``: the partition
@@ -153,10 +153,11 @@ found to fail.
        net of a short branch
      - not finished
    * - top-b4
-     - moves only onto the tree builder's leaf buffers; partition outputs
-       with more than eight gates split under buffers before global routing
-     - see below
-     - see below
+     - moves only onto the tree builder's leaf buffers (7 moved, one register
+       given a clock buffer); partition outputs with more than eight gates
+       split under buffers before global routing (183 buffers)
+     - setup +0.381, hold +0.008 ns; electrical and clocks met
+     - passed: core_clk 0.412 ns, ch_clk 0.490 to 0.541 ns
 
 In ``top-b3`` the fanout miss was ``res_data[45]`` of ``u_ch2`` into the 16
 gates of the result FIFO, each with its antenna diode: the repair at global
@@ -166,3 +167,69 @@ the global route hook splits every partition output with more than eight
 gates by position into groups of at most eight, each with the diodes beside
 it, behind a ``sg13g2_buf_4`` (183 buffers on the clock-tree database of
 ``top-b3``).
+
+Sign-off and own checks of the fourth pass
+------------------------------------------
+
+``signoff-channel-6`` ran whole on ``channel-eco10`` and ``signoff-top-4``
+whole on ``top-b4`` after it, both with ``--record``; ``scripts/power_sources.py``
+gave the same feed points as before (700 and 735 in the partition, 86 a rail
+at the top). Both ended SIGNOFF PASS::
+
+    SIGNOFF PASS dcr_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pitcairn_dcr: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition (signoff-channel-6)
+     - Top (signoff-top-4)
+   * - Setup / hold (ns)
+     - +0.464 / +0.076
+     - +0.381 / +0.008
+   * - Static drop VDD / VSS
+     - 0.109% / 0.11%
+     - 0.810% / 0.820%
+   * - DRC
+     - none, 862 rules (2,264 s)
+     - none, 590 main rules (910 s)
+   * - Coverage, lines / branches
+     - 98.7% / 97.1%
+     - 97.9% / 96.5%
+   * - Mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 26 of 30 / 16 of 20
+   * - Power, test=workload, typical
+     - 30.31 mW
+     - 173.5 mW, each partition at its own 30.31 mW
+   * - Worst capacitance, fanout
+     - 9.2 fF at an SRAM output (64), fanout 8 (8)
+     - 276.8 fF (300), fanout 8 (8)
+
+The own checks on the same databases (``make own-checks``) all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``insertion_delay_skew``
+     - core_clk 2.403 ns, skew 0.412; cfg_clk 1.629, 0.204; ch_clk 3.443 to
+       4.110 ns, skew 0.490 (channels 0 to 2) and 0.541 (channel 3)
+   * - ``flat_timing``
+     - setup +0.429 ns (func slow), hold +0.015 ns (fast), boundary hold
+       +0.082 ns
+   * - ``scan_shift``
+     - 8 chains of 489 to 490 flops, 48 of 230 to 490
+   * - ``utilization``, ``channel_width``
+     - 52.5%, 40 um
+   * - ``pulse_width``
+     - +3.29 ns
+
+The top's hold margin is thin (+0.008 ns at sign-off, +0.015 ns flat), and
+the channel-3 top registers stand up to 0.44 ns after the partition's mean,
+the most of the four. ``make test`` passed from a clean clone of
+``1d52453`` with an empty home folder (``.ci/run``, 15 minutes on six
+cores). The whole pass ran stage by stage with the ``make`` targets rather
+than as one ``make signoff`` invocation.
