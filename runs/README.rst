@@ -435,8 +435,18 @@ unless a row says otherwise.
      - 0 (sign-off, 862 rules)
      - 
      - ``rebuild_pass4.rst``
+   * - release-top-1 (on top-b4)
+     - ``signoff run --release``: SIGNOFF PASS
+     - +0.381
+     - 0
+     - +0.008
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.82%
+     - ``rebuild_pass4.rst``
 
-Other records: ``bench_clock_gates.rst`` (template clock gates against bench
+Other records: ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
+pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are
 ``dcr_channel_place.png`` (channel-p7), ``pitcairn_dcr_place.png`` (top-p9),
 ``dcr_channel_route.png`` (channel-eco10, fill cells left out) and

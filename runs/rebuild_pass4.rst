@@ -233,3 +233,33 @@ the most of the four. ``make test`` passed from a clean clone of
 ``1d52453`` with an empty home folder (``.ci/run``, 15 minutes on six
 cores). The whole pass ran stage by stage with the ``make`` targets rather
 than as one ``make signoff`` invocation.
+
+Hand-off views
+--------------
+
+``make -f flow/flow.mk handoff-views`` wrote both levels' views into
+``build/handoff/`` after the two sign-off runs, with sign-off's final
+netlists and its SPEF at each corner. The stand-alone constraints name the
+reference register of each clock and carry no ``source`` line and no
+environment read. Read back in OpenSTA on the hand-off netlist and SPEF, the
+partition's passed at once, but the top's failed on 82 lines::
+
+    Warning 349: pitcairn_dcr_func.sdc line 168, instance '*u_core_reset?stage*' not found.
+
+The flat netlist keeps the ``/`` inside each instance name escaped, and
+OpenSTA's ``?`` matches only the escape, where OpenROAD's database, which
+the flow and sign-off read, matches the ``/``. A first fix that wrote ``*``
+for ``?`` read clean but widened the crossing exceptions to the Gray
+synchronizer stages (``*u_place_fifo*read_gray**`` took
+``g_gray_sync[0].u_read_gray_sync/stage[0]``), seen by writing both
+constraint sets back with ``write_sdc``. The generator now writes a ``?``
+that stands between two name characters as ``/``. Every check then passes,
+both levels, both modes, at the slow and fast corners::
+
+    RESULT handoff_sdc PASS pitcairn_dcr func
+    RESULT handoff_sdc PASS pitcairn_dcr shift
+
+Written back with ``write_sdc``, the top's func hand-off constraints in OpenSTA on
+the hand-off netlist and the committed constraints in OpenROAD on the routed
+database give the same 7,879 lines, once the port delays (whose reference
+registers depend on the parasitics read) and the escapes are set aside.

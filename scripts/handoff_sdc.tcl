@@ -52,6 +52,12 @@ proc handoff_text {file} {
       incr ::helper_lines
     } elseif {$line eq {if {[info exists ::env(TEST_CONTROLS)]} { set test_controls $::env(TEST_CONTROLS) }}} {
       lappend lines "# The hand-off keeps them held in both modes and reads no environment."
+    } elseif {[string match *get_cells* $line] && ![string match #* [string trim $line]]} {
+      # A flat netlist keeps '/' escaped inside instance names, and OpenSTA's
+      # '?' then matches only the escape, so a '?' between two name
+      # characters, which stands for the hierarchy divider, is written as '/'.
+      while {[regsub -all {([A-Za-z0-9_$])\?([A-Za-z_$])} $line {\1/\2} line]} {}
+      lappend lines $line
     } elseif {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
       lappend lines [handoff_text [file join [file dirname $file] $name]]
     } else {

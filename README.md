@@ -40,13 +40,19 @@ at its extracted capacitance and splits partition outputs with more than
 eight gates, and capacitance is repaired to 35% under the limit. Its whole
 run `signoff-top-4`, after the partition's, ended **SIGNOFF PASS**: every
 check passed, LVS and levels with the partition taken from its passing run.
+Its hold margin is thin: +0.008 ns at sign-off and +0.015 ns in the own flat
+timing, both at the fast corner.
 
-The partition then passed `signoff run --release` (`release-channel-1`);
-the top's release run had not ended when this was written. Every own check passes (scan shift, utilization and channel
-width, insertion delay and skew, flat timing in both modes and corners, pulse
-width). `signoff/pending` holds only the cell estimates, which are the
-specification's estimates and not a limit: the measured counts are above
-them and at the corrected plan in `doc/plan.rst`, Size.
+Both levels then passed `signoff run --release` (`release-channel-1` and
+`release-top-1`, SIGNOFF PASS, the top's record within 2% of
+`runs/signoff.csv`), and the release is tagged `v1.0`. Every own check passes
+(scan shift, utilization and channel width, insertion delay and skew, flat
+timing in both modes and corners, pulse width). `signoff/pending` holds only
+the cell estimates, which are the specification's estimates and not a limit:
+the measured counts are above them and at the corrected plan in
+`doc/plan.rst`, Size. The hand-off views of both levels were written from
+these databases and sign-off's netlists and extraction, and their stand-alone
+constraints read clean in OpenSTA in both modes at both corners.
 
 The figures below come from the databases built by the scripts of commit
 `cdfb3dc` (partition, its last round) and `7c23154` (top), and the Commit
