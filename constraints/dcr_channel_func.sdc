@@ -55,7 +55,7 @@ set north_outputs [get_ports {stat_idle env_* res_valid res_last res_data* scan_
 
 if {$shift} {
     # Shift: every port has the top's 8.0 ns (20%) plus 2.5 ns for the
-    # longest route at the top, from the west-edge scan pins to a partition.
+    # longest route at the top, from its north-edge scan pins to a partition.
     set_input_delay {*}$outside -max 10.5 [concat $south_inputs $north_inputs]
     set_output_delay {*}$outside -max 10.5 [concat $south_outputs $north_outputs]
 } else {
@@ -69,8 +69,9 @@ if {$shift} {
     # Top logic, north edge
     # Each path across the north edge is split about evenly: 4.0 ns outside
     # leaves us 3.5 ns (47% of the period) before uncertainty. The scan and
-    # test pins come from the top's west-edge ports instead, whose 1.5 ns
-    # budget (20%) plus up to 2.5 ns of route fit the same 4.0 ns.
+    # test pins come from the top's north-edge ports above each partition
+    # instead, whose 1.5 ns budget (20%) plus up to 2.5 ns of route fit the
+    # same 4.0 ns.
     set_input_delay {*}$outside -max 4.0 $north_inputs
     set_output_delay {*}$outside -max 4.0 $north_outputs
 

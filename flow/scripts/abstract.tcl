@@ -13,9 +13,6 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(ABSTRACT_DB)
 
-# The settings' false path stays out of the view, so the top excepts the same
-# paths from its own registers.
-set ::env(TIMING_VIEW) abstract
 set ::clock_tree_built [expr {[string index [file tail $::env(ABSTRACT_DB)] 0] >= 4}]
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
