@@ -14,7 +14,17 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(ABSTRACT_DB)
 
 set ::clock_tree_built [expr {[string index [file tail $::env(ABSTRACT_DB)] 0] >= 4}]
+
+# write_timing_model counts an input's driving cell into every arc from it,
+# and set_input_transition does not clear it: with the constraints' buf_8 on
+# ch_clk, every clock arc came out 0.13 ns late at the slow corner. The
+# driving cells are left out of the views, since the level above drives the
+# pins with its own cells.
+rename set_driving_cell constraint_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(ABSTRACT_SDC)
+rename set_driving_cell {}
+rename constraint_set_driving_cell set_driving_cell
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { [info exists ::env(ABSTRACT_SPEF)] && [file exists $::env(ABSTRACT_SPEF)] } {
   read_spef $::env(ABSTRACT_SPEF)
@@ -43,7 +53,7 @@ if { $::clock_tree_built } {
   close $channel
 }
 
-# write_timing_model counts an input's driving cell into every arc from it
+# Ideal inputs
 set_input_transition 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
