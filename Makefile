@@ -58,12 +58,19 @@ early: build/early/pitcairn_dcr.v
 # level, the hand-off views from sign-off's netlists and extraction, and the
 # project's own checks. Every step runs, and the target fails at the end if
 # any of them failed.
+#
+# The supply feed points need only the top's grid and partition places,
+# which the floorplan fixes, so the partition's sign-off runs beside the
+# top's placement, routing and ECO. The top's sign-off reads the partition's
+# run, so it comes last.
 OWN = build/own
-signoff: top-final
+signoff: top-floorplan
 	mkdir -p $(OWN)
 	rm -f $(OWN)/failed
-	$(PYTHON) scripts/power_sources.py build/dcr_channel/6_final.odb build/pitcairn_dcr/6_final.odb signoff
-	$(SIGNOFF) run signoff/dcr_channel.toml -j $(CORES) || echo signoff/dcr_channel >> $(OWN)/failed
+	$(PYTHON) scripts/power_sources.py build/dcr_channel/6_final.odb build/pitcairn_dcr/2_floorplan.odb signoff
+	($(SIGNOFF) run signoff/dcr_channel.toml -j $(CORES) || echo signoff/dcr_channel >> $(OWN)/failed) & \
+	  ($(MAKE) -f flow/flow.mk top-eco TOP_NEEDS= || echo flow/pitcairn_dcr >> $(OWN)/failed); \
+	  wait
 	$(SIGNOFF) run signoff/pitcairn_dcr.toml -j $(CORES) || echo signoff/pitcairn_dcr >> $(OWN)/failed
 	$(MAKE) -f flow/flow.mk handoff-views || echo handoff >> $(OWN)/failed
 	$(MAKE) own-checks

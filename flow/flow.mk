@@ -31,7 +31,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pitcairn_dcr/config.mk WORK_HOME=$(
 
 .PHONY: channel-views channel-floorplan-tcl channel-synth channel-floorplan channel-global-place channel-place channel-abstract \
   channel-cts channel-route channel-final channel-eco channel-eco-step channel-report channel-check \
-  top-floorplan-tcl top-synth top-floorplan top-place top-cts top-route top-final top-report top-check \
+  top-floorplan-tcl top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-step top-report top-check \
   ci-flow flow-pictures handoff handoff-views top-steps channel-steps
 
 # Channel partition
@@ -238,6 +238,28 @@ TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/dcr_channel_slow.lib
 TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib $(CHANNEL_VIEWS)/dcr_channel_fast.lib
+
+# Top ECO on sign-off's own extraction
+# With the corrected partition views, the routed top missed hold by 0.5 ps
+# at the fast corner on sign-off's extraction, and the extraction left one
+# SRAM tie pin off its net. The round repairs hold to a small margin on that
+# extraction and mends the partly extracted nets, and leaves slew and
+# capacitance as the flow repaired them. Sign-off's extraction run
+# fails on such a net but still writes every corner's SPEF, which the round
+# needs, so only a missing SPEF stops the target.
+TOP_ECO_EXTRACTION = $(TOP_BUILD)/eco_extraction
+TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/eco
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_ANTENNA_ITERS=3 ECO_REPAIR_DESIGN=0 \
+  ECO_SRAM_BUFFERS=0 ECO_PORT_SKIP=* ECO_PARTIAL_NETS=1 \
+  ECO_SLOW_SPEF=$(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+  ECO_FAST_SPEF=$(TOP_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+top-eco: top-final
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/pitcairn_dcr.toml --only parasitics -j $(FLOW_CORES) --out $(TOP_ECO_EXTRACTION) \
+	  || test -s $(TOP_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) -f $(FLOW_DIR)/flow.mk top-eco-step
+
+top-eco-step:
+	$(call eco_round,$(TOP_ECO_SETTINGS),$(TOP_RESULTS),$(TOP_ECO),$(TOP_SDC),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_BUILD)/logs/ihp-sg13g2/pitcairn_dcr/eco/6_0_eco.log,$(TOP_ORFS),eco,$(TOP_BUILD))
 
 top-report:
 	REPORT_DB=$(TOP_BUILD)/3_place.odb REPORT_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD) TEST_CONTROLS=free \

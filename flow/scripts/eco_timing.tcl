@@ -21,8 +21,10 @@
 # ECO_CLOCK_REACH, in um, beyond which a register's
 # clock pin goes over to a nearer leaf, and ECO_CLOCK_EARLY, which moves
 # registers on upper tree nodes to a leaf as well; ECO_SLOW_SPEF and ECO_FAST_SPEF, an
-# extraction for each corner; and ECO_ROUTE_ESTIMATE, which repairs slew and
-# capacitance again on a global route of the edited nets.
+# extraction for each corner; ECO_ROUTE_ESTIMATE, which repairs slew and
+# capacitance again on a global route of the edited nets; ECO_HOLD_MARGIN,
+# in ns; ECO_PARTIAL_NETS, which mends nets that the extraction reaches
+# only in part; and ECO_REPAIR_DESIGN, below.
 proc eco_setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
@@ -85,6 +87,59 @@ proc touched_nets { block before } {
   return $touched
 }
 
+# Pins that the extraction leaves off their net
+# The router can start a branch in the middle of another segment of the same
+# net without a junction, and the extraction then drops the branch and its
+# pin (a tie net to three neighbouring SRAM pins in the top's first routing
+# with the corrected partition views). A tie pin so dropped gets a tie cell
+# of its own beside it, so that its route changes shape, and any other such
+# net is routed again.
+proc mend_partial_nets { block } {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set partial 0
+  set tie_nets 0
+  set rerouted 0
+  set driver ""
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^Found [0-9]+ partially} $line] } {
+      set partial 1
+      continue
+    }
+    if { [regexp {^Found} $line] } {
+      set partial 0
+      continue
+    }
+    if { !$partial } {
+      continue
+    }
+    if { [regexp {^  (\S+)} $line -> load_name] } {
+      set master [[$driver getInst] getMaster]
+      set load [sta::sta_to_db_pin [get_pins $load_name]]
+      set net [$driver getNet]
+      dict set ::rewired [$net getName] $net
+      if { [regexp {^sg13g2_tie(lo|hi)$} [$master getName]] } {
+        incr tie_nets
+        set tie [odb::dbInst_create $block $master "tie_split_$tie_nets"]
+        lassign [$load getAvgXY] found x y
+        $tie setLocation $x [expr {$y - 5 * [$block getDbUnitsPerMicron]}]
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block "tie_split_${tie_nets}_net"]
+        $load disconnect
+        $load connect $tie_net
+        [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+        utl::info FLW 22 "$load_name left off [$net getName] by the extraction: tie cell of its own."
+      } else {
+        incr rerouted
+        utl::info FLW 22 "$load_name left off [$net getName] by the extraction: net routed again."
+      }
+    } elseif { [regexp {^ (\S+)} $line -> driver_name] } {
+      set driver [sta::sta_to_db_pin [get_pins $driver_name]]
+    }
+  }
+  utl::info FLW 23 "Partly extracted nets: $tie_nets tie pins split off, $rerouted pins routed again."
+}
 remove_fillers
 # ECO_FULL_REROUTE routes the whole level again after the edits. At the top,
 # the incremental global route of the edited nets had not ended after 45
@@ -96,6 +151,11 @@ if { !$full_reroute } {
   global_route -start_incremental
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Nets made before the incremental route starts get no route
+if { [eco_setting ECO_PARTIAL_NETS 0] } {
+  mend_partial_nets $block
+}
 
 # Ports that meet logic directly get a buffer of their own. The scan ports
 # were stitched after the flow buffered its ports, and hold repair can hang
@@ -163,7 +223,13 @@ set_max_capacitance 0.25 [current_design]
 if { [eco_setting ECO_MAX_SLEW ""] ne "" } {
   set_max_transition [eco_setting ECO_MAX_SLEW ""] [current_design]
 }
-repair_design -slew_margin $cap_margin -cap_margin $cap_margin
+# ECO_REPAIR_DESIGN=0 leaves slew and capacitance as routed. On the top,
+# this repair on sign-off's extraction buffered 413 nets, clock and port
+# nets with their trunk rule and antenna diodes among them, and their
+# incremental routes came out open.
+if { [eco_setting ECO_REPAIR_DESIGN 1] } {
+  repair_design -slew_margin $cap_margin -cap_margin $cap_margin
+}
 
 # Registers on macro outputs
 # The plan registers every SRAM output at its pin, but placement left some
@@ -416,7 +482,7 @@ if { $trim_margin ne "" } {
   trim_delay_cells $trim_margin
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN 0.1] -verbose
 if { [eco_setting ECO_PORTS_AFTER_REPAIR 0] } {
   buffer_ports $block
 }
