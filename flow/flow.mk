@@ -247,9 +247,15 @@ TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_
 # capacitance as the flow repaired them. Sign-off's extraction run
 # fails on such a net but still writes every corner's SPEF, which the round
 # needs, so only a missing SPEF stops the target.
+#
+# The whole top is routed again after the edits. An incremental detailed
+# route there left 36 to 41 clock nets that it had not been asked to touch
+# open (the trunks with their wide rule, clones and port nets), with or
+# without antenna repair. The clock layers are those of the flow's route.
 TOP_ECO_EXTRACTION = $(TOP_BUILD)/eco_extraction
 TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/eco
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_ANTENNA_ITERS=3 ECO_REPAIR_DESIGN=0 \
+  ECO_FULL_REROUTE=1 CLOCK_ROUTING_LAYERS=Metal4-Metal5 \
   ECO_SRAM_BUFFERS=0 ECO_PORT_SKIP=* ECO_PARTIAL_NETS=1 \
   ECO_SLOW_SPEF=$(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
   ECO_FAST_SPEF=$(TOP_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
