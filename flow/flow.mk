@@ -293,11 +293,11 @@ HANDOFF ?= $(PROJECT_ROOT)/build/handoff
 SIGNOFF_OUT ?= $(PROJECT_ROOT)/build/signoff
 TOP_TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/dcr_channel_typical.lib
-TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_ECO)/6_final.odb ABSTRACT_SPEF=$(TOP_ECO)/6_final.spef \
   ABSTRACT_SDC=$(TOP_SDC) ABSTRACT_DIR=$(HANDOFF)/pitcairn_dcr PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" TYPICAL_LIB_FILES="$(TOP_TYPICAL_LIBS)"
 
-handoff: channel-abstract top-final
+handoff: channel-abstract top-eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk handoff-views
 
 # Stand-alone constraints of one level in both modes, with the reference
@@ -328,7 +328,7 @@ handoff-views:
 	    -log $(HANDOFF)/pitcairn_dcr/views_$$corner.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null || exit 1; \
 	done
 	cp $(CHANNEL_ECO)/6_final.gds $(HANDOFF)/dcr_channel/dcr_channel.gds
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.gds
+	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.gds
 	for level in dcr_channel pitcairn_dcr; do \
 	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
 	  cp $(SIGNOFF_OUT)/$$level/parasitics/slow_1p08V_125C.spef $(HANDOFF)/$$level/$${level}_slow.spef || exit 1; \
@@ -336,7 +336,7 @@ handoff-views:
 	  cp $(SIGNOFF_OUT)/$$level/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/$$level/$${level}_fast.spef || exit 1; \
 	done
 	$(call handoff_sdc,dcr_channel,$(CHANNEL_ECO)/6_final.odb,$(CHANNEL_SLOW_LIBS),$(CHANNEL_FAST_LIBS))
-	$(call handoff_sdc,pitcairn_dcr,$(TOP_RESULTS)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+	$(call handoff_sdc,pitcairn_dcr,$(TOP_ECO)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
 
 # CI: the partition through global placement, then its grid, constraints
 # and floorplan are checked.
