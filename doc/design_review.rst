@@ -415,3 +415,28 @@ and U6 settle what rows R10, R9 and R4 left open.
      - Own ``insertion_delay_skew`` on ``top-b4`` with ``channel-eco10``:
        core_clk 0.412 ns, ch_clk 0.490 to 0.541 ns. Sign-off ``clocks`` in
        ``signoff-top-4``.
+   * - U15
+     - The partition's timing views counted the constraints' ``sg13g2_buf_8``
+       on ``ch_clk`` into every clock arc, since ``write_timing_model`` keeps
+       an input's driving cell through ``set_input_transition``. Clock
+       arcs came out 0.125 ns late at the slow corner and 0.040 ns at the
+       fast one, and the top, which sign-off times with these views, was
+       balanced to a partition latency 0.13 ns too late.
+     - serious
+     - The views are written with the constraints' driving cells left out.
+       The released top was timed again on the corrected views and kept its
+       margins (setup +0.453 ns, hold +0.0077 ns).
+     - ``runs/pass5.rst``. Sign-off ``slack`` and ``clocks`` of the top in
+       the fifth pass's ``make signoff``.
+   * - U16
+     - The top built on the corrected views missed hold by 0.5 ps at the
+       fast corner, and one SRAM tie pin was left off its net by the
+       extraction, whose wire branch began in the middle of a segment
+       without a junction. An incremental ECO route at the top left 36 to
+       41 clock trunk and port nets open.
+     - serious
+     - A top ECO round on sign-off's own extraction repairs hold to 0.05 ns,
+       gives such a tie pin a tie cell of its own, and routes the whole top
+       again.
+     - ``top-v1-eco4`` in ``runs/pass5.rst``: routing, LVS, parasitics,
+       slack and clocks pass. The fifth pass's ``make signoff``.

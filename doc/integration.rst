@@ -14,8 +14,8 @@ registers do is specified in the interface document. This note covers what
 the chip needs in order to place, clock, supply and drive the block.
 
 The figures come from the routed partition ``channel-eco10``, the routed top
-``top-b4`` and their sign-off runs ``signoff-channel-6`` and ``signoff-top-4``,
-both SIGNOFF PASS.
+``top-v1-eco4`` and their sign-off runs ``signoff-channel-7`` and
+``signoff-top-6``, both SIGNOFF PASS. Figures of other runs name them.
 
 Outline and pins
 ----------------
@@ -23,7 +23,7 @@ Outline and pins
 The LEF obstructs every layer that the block uses over its whole outline,
 Metal1 to TopMetal2, so the chip routes nothing across it. Signals use
 Metal2 to Metal5 at both levels. Positions below are those of the floorplan
-that ``top-b4`` was built from, with the origin at the lower left corner. The
+that ``top-v1-eco4`` was built from, with the origin at the lower left corner. The
 LEF is the reference for every pin.
 
 .. list-table::
@@ -104,7 +104,7 @@ Insertion delay
 The specification has the front-end and DMA neighbours balanced to
 2.7 ns of insertion on ``core_clk`` and ``cfg_clk`` and 4.6 ns on ``ch_clkN``
 through the partition. We measured the flat chip with both levels'
-parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-b4``
+parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-v1-eco4``
 with ``channel-eco10``):
 
 .. list-table::
@@ -118,29 +118,29 @@ with ``channel-eco10``):
    * - ``core_clk``
      - DMA on AXI4-Stream
      - 2.7
-     - 2.403
-     - 0.412
+     - 2.361
+     - 0.444
    * - ``cfg_clk``
      - host on AXI4-Lite
      - 2.7
-     - 1.629
-     - 0.204
+     - 1.660
+     - 0.219
    * - ``ch_clkN``
      - front-end N
      - 4.6
-     - 3.443 to 4.110 over the four channels
-     - 0.490 (channels 0 to 2), 0.541 (channel 3)
+     - 3.438 to 4.129 over the four channels
+     - 0.490 in every channel
 
 Insertion is the latest register or SRAM clock pin, and skew the spread from
 the earliest. The port budgets count from the mean clock arrival at the
 block's own registers, not from the pin, because the neighbours are balanced
 to the same insertion. Sign-off's ``clocks`` check holds the registers at
-the ports within its port skew limit of that mean (``signoff-top-4``). The
+the ports within its port skew limit of that mean (``signoff-top-6``). The
 mean itself is printed by the own script and is not in a run record, so it
 is not given here. If a neighbour is clocked later than our mean, the difference is
 taken from the block's setup margin at its inputs, and if earlier, from the
-margin at its outputs. The top's worst setup slack is +0.381 ns at the slow
-corner (``signoff-top-4``), so the DMA side should be balanced to our mean
+margin at its outputs. The top's worst setup slack is +0.586 ns at the slow
+corner (``signoff-top-6``), so the DMA side should be balanced to our mean
 ``core_clk`` arrival and not simply to the 2.7 ns limit.
 
 Port timing
@@ -192,15 +192,15 @@ the reference edge.
 
 In ``shift`` every port has 8.0 ns (20% of 40 ns). Every switching port has a
 buffer of its own. At these budgets the top meets setup by
-+0.381 ns and hold by +0.008 ns (``signoff-top-4``), and flat across both
-levels by +0.429 ns and +0.015 ns (own ``flat_timing``, ``top-b4`` with
++0.586 ns and hold by +0.034 ns (``signoff-top-6``), and flat across both
+levels by +0.438 ns and +0.045 ns (own ``flat_timing``, ``top-v1-eco4`` with
 ``channel-eco10``). Slack per interface is not in the records.
 
 Scan has 48 chains, each in one clock domain. Bits [31:0] are the
 partitions' (8 per channel, channel 0 in [7:0]), [37:32] the top's
 ``core_clk`` chains, [39:38] its ``cfg_clk`` chains and [41:40] to [47:46]
 two per channel clock. The partition's chains hold 489 or 490 flops and the
-top's 230 to 490 (own ``scan_shift``, ``channel-eco10`` and ``top-b4``).
+top's 230 to 490 (own ``scan_shift``, ``channel-eco10`` and ``top-v1-eco4``).
 ``scan_en`` and ``test_mode`` must be tied low in normal operation, and
 ``scan_out`` is low while ``test_mode`` is low.
 
@@ -209,8 +209,10 @@ The partition as the top sees it
 
 The top was built against the partition's Liberty views, which carry the
 clock latency from the ``ch_clk`` pin to the partition's registers as clock
-tree arcs and the port timing of its own constraints. The latency is that of
-``channel-eco10`` (``dcr_channel_latency_CORNER.txt`` beside the views):
+tree arcs and the port timing of its own constraints, written without the
+constraints' driving cells, since the top drives the pins with its own. The
+latency is that of ``channel-eco10`` (``dcr_channel_latency_CORNER.txt``
+beside the views):
 
 .. list-table::
    :header-rows: 1
@@ -220,17 +222,17 @@ tree arcs and the port timing of its own constraints. The latency is that of
      - Earliest (ns)
      - Latest (ns)
    * - slow
-     - 1.883
-     - 1.786
-     - 2.275
+     - 1.751
+     - 1.655
+     - 2.142
    * - typical
-     - 1.271
-     - 1.187
-     - 1.545
+     - 1.198
+     - 1.115
+     - 1.472
    * - fast
-     - 0.928
-     - 0.859
-     - 1.144
+     - 0.886
+     - 0.817
+     - 1.103
 
 The top brings its own ``ch_clkN`` registers to the middle of the slow range
 after the partition's pin. The partition's constraints give each port a
@@ -327,17 +329,17 @@ other feed is counted.
      - Metal1 rails, TopMetal1 straps 2.2 um wide at 50.4 um, TopMetal2 straps over everything
      - both ends of every TopMetal2 strap
      - 1.5%
-     - 0.81% / 0.82%
-     - ``signoff-top-4``
+     - 0.82% / 0.82%
+     - ``signoff-top-6``
    * - Partition
      - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps 2.2 um wide at 50.4 um
      - 1,435 points where the top's TopMetal2 straps cross its TopMetal1
      - 1.5%
      - 0.11% / 0.11%
-     - ``signoff-channel-6``
+     - ``signoff-channel-7``
 
 The specification's 3% per rail is shared as 1.5% for each level, because
-the drops of the two levels add. Together they come to 0.92% on VDD and
+the drops of the two levels add. Together they come to 0.93% on VDD and
 0.93% on VSS. The drop in the chip's own grid up to the strap ends is not
 part of either figure. Rows that no TopMetal1 strap reaches are blocked, so
 no cell draws current far along a Metal1 rail.
@@ -353,10 +355,10 @@ Power
      - Run
    * - Whole block (``pitcairn_dcr``), each partition at its own figure
      - 173.5
-     - ``signoff-top-4``
+     - ``signoff-top-6``
    * - One partition (``dcr_channel``)
      - 30.31
-     - ``signoff-channel-6``
+     - ``signoff-channel-7``
 
 Both figures are sign-off's, at the typical corner, with the activity of the
 gate-level bench run ``test=workload``. That run loads templates for both

@@ -10,7 +10,10 @@ ECOs on them. The fourth pass rebuilt both levels in an empty build folder:
 its partition runs keep the ECO names (``channel-eco7`` rebuilt, then
 ``channel-eco8`` to ``channel-eco10``), ``top-t1`` is a trial top on the
 partition's clock-tree views, ``top-b1`` the top built on ``channel-eco9`` and
-``top-b2`` to ``top-b4`` those built on ``channel-eco10``. A sign-off row whose stage names checks ran only those.
+``top-b2`` to ``top-b4`` those built on ``channel-eco10``. In the fifth
+pass, ``top-v1`` is the top built on ``channel-eco10``'s views written
+without driving cells, and ``top-v1-eco1`` to ``top-v1-eco4`` the tries of
+the top's ECO round on it. A sign-off row whose stage names checks ran only those.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
@@ -444,10 +447,93 @@ unless a row says otherwise.
      - 0 (sign-off, 590 main rules)
      - IR 0.82%
      - ``rebuild_pass4.rst``
+   * - top-b4 on the fifth pass's views
+     - slack, electrical, clocks, parasitics and corners alone
+     - +0.453 (sign-off)
+     - 0
+     - +0.0077 (sign-off)
+     -
+     -
+     - timed with the partition views written without driving cells
+     - ``pass5.rst``
+   * - top-v1
+     - GDS; then slack, parasitics, electrical, clocks alone
+     - +0.63 (flow), +0.611 (sign-off)
+     - 0
+     - -0.0005 fast (sign-off)
+     - 0
+     - 0
+     - one tie net partly extracted; 418 hold buffers
+     - ``pass5.rst``
+   * - top-v1-eco1
+     - ECO, incremental route; sign-off subset
+     -
+     -
+     -
+     -
+     - 37 opens, 74 minimum-area (sign-off routing)
+     - 318 buffers from capacitance repair on the extraction
+     - ``pass5.rst``
+   * - top-v1-eco2
+     - ECO without capacitance repair, incremental route; sign-off subset
+     - 
+     - 
+     - -0.067 fast (sign-off, 36 nets open)
+     -
+     - 36 opens, 72 minimum-area (sign-off routing)
+     - 5 hold buffers, 18 nets routed again
+     - ``pass5.rst``
+   * - top-v1-eco3
+     - as top-v1-eco2 without antenna repair; sign-off subset
+     - +0.690 (sign-off)
+     -
+     - -0.111 fast (sign-off, 41 nets open)
+     -
+     - 41 opens, 79 minimum-area; LVS fails on the opens
+     -
+     - ``pass5.rst``
+   * - top-v1-eco4
+     - ECO, whole top routed again; sign-off's routing, LVS, levels,
+       parasitics, antenna, slack, electrical, clocks, corners, grid, power,
+       IR and DRC checks alone
+     - +0.586 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - 0 (sign-off, 590 main rules); LVS clean
+     - IR and power checks pass, 173.48 mW
+     - ``pass5.rst``
+   * - signoff-channel-7 (make signoff, channel-eco10 rebuilt)
+     - whole sign-off: SIGNOFF PASS
+     - +0.464
+     - 0
+     - +0.076
+     -
+     - 0 (sign-off, 862 rules)
+     - same DEF as the fourth pass's channel-eco10
+     - ``pass5.rst``
+   * - signoff-top-5 (make signoff, top-v1-eco4 rebuilt)
+     - whole sign-off: SIGNOFF FAIL on ``record`` alone (30 passed)
+     - +0.586
+     - 0
+     - +0.034
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.82%; setup outside the recorded 0.381 +/- 0.15 ns
+     - ``pass5.rst``
+   * - signoff-top-6 (same database, ``--record``)
+     - whole sign-off: SIGNOFF PASS, record renewed
+     - +0.586
+     - 0
+     - +0.034
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.82%, power 173.48 mW
+     - ``pass5.rst``
 
-Other records: ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
+Other records: ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
 pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are
 ``dcr_channel_place.png`` (channel-p7), ``pitcairn_dcr_place.png`` (top-p9),
 ``dcr_channel_route.png`` (channel-eco10, fill cells left out) and
-``pitcairn_dcr_route.png`` (top-b4).
+``pitcairn_dcr_route.png`` (top-v1-eco4).

@@ -18,16 +18,16 @@ dcr_channel,wire_length_um,1.65021e+06
 pitcairn_dcr,bench_cycles,29132
 pitcairn_dcr,bench_samples_per_cycle,8
 pitcairn_dcr,bench_steer_latency_cycles,10
-pitcairn_dcr,cell_area_um2,647842
+pitcairn_dcr,cell_area_um2,648637
 pitcairn_dcr,core_area_um2,9.38308e+06
 pitcairn_dcr,die_area_um2,9.5048e+06
 pitcairn_dcr,excepted_endpoints,3148
 pitcairn_dcr,exceptions,27
-pitcairn_dcr,hold_slack_ns,0.007673
+pitcairn_dcr,hold_slack_ns,0.033966
 pitcairn_dcr,max_delays_ns,74.999
 pitcairn_dcr,period_ns,7.5
-pitcairn_dcr,power_mw,173.515
-pitcairn_dcr,setup_slack_ns,0.380957
+pitcairn_dcr,power_mw,173.483
+pitcairn_dcr,setup_slack_ns,0.585781
 pitcairn_dcr,synth_cells,29528
 pitcairn_dcr,timed_endpoints,24306
-pitcairn_dcr,wire_length_um,2.11242e+06
+pitcairn_dcr,wire_length_um,2.11496e+06
