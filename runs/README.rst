@@ -13,7 +13,8 @@ partition's clock-tree views, ``top-b1`` the top built on ``channel-eco9`` and
 ``top-b2`` to ``top-b4`` those built on ``channel-eco10``. In the fifth
 pass, ``top-v1`` is the top built on ``channel-eco10``'s views written
 without driving cells, and ``top-v1-eco1`` to ``top-v1-eco4`` the tries of
-the top's ECO round on it. A sign-off row whose stage names checks ran only those.
+the top's ECO round on it. The sixth pass's ``make signoff`` rebuilt ``channel-eco10``
+and ``top-v1-eco4`` with the same DEFs. A sign-off row whose stage names checks ran only those.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
@@ -530,8 +531,44 @@ unless a row says otherwise.
      - 0 (sign-off, 590 main rules)
      - IR 0.82%, power 173.48 mW
      - ``pass5.rst``
+   * - signoff-channel-8 (make signoff of 78ec55f, channel-eco10 rebuilt)
+     - whole sign-off: SIGNOFF PASS
+     - +0.464
+     - 0
+     - +0.076
+     -
+     - 0 (sign-off, 862 rules)
+     - same DEF as the fifth pass's channel-eco10
+     - ``pass6.rst``
+   * - signoff-top-7 (make signoff of 78ec55f, top-v1-eco4 rebuilt)
+     - whole sign-off: SIGNOFF PASS
+     - +0.586
+     - 0
+     - +0.034
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.82%, power 173.48 mW; same DEF as the fifth pass's top-v1-eco4
+     - ``pass6.rst``
+   * - release-channel-2 (on signoff-channel-8's database)
+     - ``signoff run --release``: SIGNOFF PASS
+     - +0.464
+     - 0
+     - +0.076
+     -
+     - 0 (sign-off, 862 rules)
+     -
+     - ``pass6.rst``
+   * - release-top-2 (on signoff-top-7's database)
+     - ``signoff run --release``: SIGNOFF PASS
+     - +0.586
+     - 0
+     - +0.034
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.82%
+     - ``pass6.rst``
 
-Other records: ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
+Other records: ``signoff_pass6_excerpt.txt`` (the check lines of the sixth pass's sign-off and release runs), ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
 pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are
 ``dcr_channel_place.png`` (channel-p7), ``pitcairn_dcr_place.png`` (top-p9),

@@ -17,35 +17,25 @@ plan is `doc/design_review.rst` and the test plan `doc/verification.rst`.
 
 ## Status
 
-**Not signed off by the single-run criterion.** One `make signoff` from a
-clean checkout with an empty build folder was run in the fifth pass
-(`runs/pass5.rst`). The partition passed sign-off whole (`signoff-channel-7`,
-**SIGNOFF PASS**). The top passed 30 checks and failed one, `record`,
-because `runs/signoff.csv` still held the fourth pass's top setup slack
-(0.381 ns against the new 0.586 ns, outside its 0.15 ns band). Every own
-check passed. The same top database then passed sign-off whole with
-`--record` (`signoff-top-6`, **SIGNOFF PASS**), which renewed the record.
-The run's hand-off step wrote the top's GDS, Liberty and constraints from the
-database before the top's ECO round; the hand-off target was corrected and
-run again on the same databases, and every hand-off constraint check passes.
-What remains is one more `make signoff` from a clean checkout of the current
-commit, which should pass as it stands, since every stage repeated exactly
-(partition and top DEF checksums equal across runs).
+**Signed off.** One `make signoff` from a clean checkout of `78ec55f`, with
+an empty build folder, gave **SIGNOFF PASS** at both levels
+(`signoff-channel-8`, `signoff-top-7`), and every own check and every
+hand-off constraint check passed (`runs/pass6.rst`). `signoff run --release`
+on the same databases gave **SIGNOFF PASS** at both levels
+(`release-channel-2`, `release-top-2`). The release is tagged `v1.1`, which
+adds only these records (this file and `runs/`) to `78ec55f`, so its build
+is that run's. The sign-off and own-check figures below come from that run,
+and every row names its run and commit.
 
-The run was started on a clean clone of `f76312f`. While the partition was
-being built, the clone was moved to `cf679ad`, whose only change is the top
-ECO's routing setting, and the run read that file when it reached the top.
-The figures below come from the databases that `cf679ad` builds; the later
-commits change only the hand-off target, the record file and the documents.
-The release `v1.0` (tag on `1779757`, the fourth pass) is unchanged; the
-fifth pass's databases are not released.
+The run repeated the fifth pass exactly (`runs/pass5.rst`): the routed DEFs
+of the partition and of the top before and after its ECO round have the same
+checksums, and every sign-off figure is equal. The fifth pass's top failed
+only `record`, which then held the fourth pass's setup figure. The release
+`v1.0` (tag on `1779757`, the fourth pass) is superseded by `v1.1`, whose
+partition views are written without the constraints' driving cells and
+whose top has an ECO round on sign-off's own extraction.
 
-What changed in this pass: the partition's timing views are written without
-the constraints' driving cells, which had made every clock arc 0.125 ns late
-at the slow corner (sign-off times the top with these views), and the top
-gets an ECO round on sign-off's own extraction (hold to 0.05 ns, a tie pin
-that the extraction dropped given its own tie cell, the whole top routed
-again). The partition is `channel-eco10` and the top `top-v1-eco4`.
+The partition is `channel-eco10` and the top `top-v1-eco4`.
 
 The RTL is frozen with T = 64, the partition outline at 1,040 x 1,760 um and
 the die at 4,360 x 2,180 um (see `doc/plan.rst`, RTL freeze). How the block
@@ -61,67 +51,67 @@ stands unconfirmed until a run records it.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| `core_clk` period, func | 7.5 ns (133.3 MHz) | 7.5 ns | signoff-top-6 | cf679ad | met |
-| `cfg_clk` period, func, edges aligned with `core_clk` | 15.0 ns (66.7 MHz) | 15.0 ns, timed together with `core_clk` | signoff-top-6 | cf679ad | met |
-| `ch_clk0` to `ch_clk3` period, func | 7.499 ns (133.3 MHz, +100 ppm) | 7.499 ns | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Every clock in shift | 40 ns (25 MHz) | 40 ns | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Setup uncertainty, `core_clk` and `ch_clk` | 0.25 ns | 0.25 ns | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Setup uncertainty, `cfg_clk` | 0.45 ns | 0.45 ns | signoff-top-6 | cf679ad | met |
-| Hold uncertainty | 0.05 ns | 0.05 ns | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| On-chip variation | 5% | 5% on cells and nets | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Front-end sample input delay, `ch_clkN` | 3.0 ns | 3.0 ns, setup and hold met | signoff-top-6 | cf679ad | met |
-| Phase command output delay, `ch_clkN` | 3.4 ns | 3.4 ns, setup and hold met | signoff-top-6 | cf679ad | met |
-| AXI4-Stream input and output delay, `core_clk` | 3.75 ns | 3.75 ns, setup and hold met | signoff-top-6 | cf679ad | met |
-| AXI4-Lite input and output delay, `cfg_clk` | 8.25 ns | 8.25 ns, setup and hold met | signoff-top-6 | cf679ad | met |
-| Insertion delay, `core_clk` | 2.7 ns | 2.361 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | cf679ad | met |
-| Insertion delay, `cfg_clk` | 2.7 ns | 1.660 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | cf679ad | met |
-| Insertion delay, `ch_clk` through the partition | 4.6 ns | 3.438 to 4.129 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | cf679ad | met |
-| Skew, `core_clk` | 0.5 ns | 0.444 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | cf679ad | met |
-| Skew, `cfg_clk` | 0.5 ns | 0.219 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | cf679ad | met |
-| Skew, `ch_clk` through the partition | 0.6 ns | 0.490 ns in every channel | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | cf679ad | met |
-| Recovery and removal, slow corner with OCV | 0 | met at both levels (sign-off's recovery and removal items; the figures are in its reports, in no run record) | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Recovery and removal, fast corner with OCV | 0 | met at both levels, no figure recorded | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` in signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Throughput over four channels | 8 samples per cycle | 8.000 | bench `test=workload` in signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Acceptance run length | 40,000 core cycles | 39,000 | case file of `test=acceptance`; every bench run within 40,000 by sign-off's goal in signoff-top-6 | 651bc93 | met |
+| `core_clk` period, func | 7.5 ns (133.3 MHz) | 7.5 ns | signoff-top-7 | 78ec55f | met |
+| `cfg_clk` period, func, edges aligned with `core_clk` | 15.0 ns (66.7 MHz) | 15.0 ns, timed together with `core_clk` | signoff-top-7 | 78ec55f | met |
+| `ch_clk0` to `ch_clk3` period, func | 7.499 ns (133.3 MHz, +100 ppm) | 7.499 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Every clock in shift | 40 ns (25 MHz) | 40 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Setup uncertainty, `core_clk` and `ch_clk` | 0.25 ns | 0.25 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Setup uncertainty, `cfg_clk` | 0.45 ns | 0.45 ns | signoff-top-7 | 78ec55f | met |
+| Hold uncertainty | 0.05 ns | 0.05 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| On-chip variation | 5% | 5% on cells and nets | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Front-end sample input delay, `ch_clkN` | 3.0 ns | 3.0 ns, setup and hold met | signoff-top-7 | 78ec55f | met |
+| Phase command output delay, `ch_clkN` | 3.4 ns | 3.4 ns, setup and hold met | signoff-top-7 | 78ec55f | met |
+| AXI4-Stream input and output delay, `core_clk` | 3.75 ns | 3.75 ns, setup and hold met | signoff-top-7 | 78ec55f | met |
+| AXI4-Lite input and output delay, `cfg_clk` | 8.25 ns | 8.25 ns, setup and hold met | signoff-top-7 | 78ec55f | met |
+| Insertion delay, `core_clk` | 2.7 ns | 2.361 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
+| Insertion delay, `cfg_clk` | 2.7 ns | 1.660 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
+| Insertion delay, `ch_clk` through the partition | 4.6 ns | 3.438 to 4.129 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
+| Skew, `core_clk` | 0.5 ns | 0.444 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
+| Skew, `cfg_clk` | 0.5 ns | 0.219 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
+| Skew, `ch_clk` through the partition | 0.6 ns | 0.490 ns in every channel | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
+| Recovery and removal, slow corner with OCV | 0 | met at both levels (sign-off's recovery and removal items; the figures are in its reports, in no run record) | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Recovery and removal, fast corner with OCV | 0 | met at both levels, no figure recorded | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` in signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Throughput over four channels | 8 samples per cycle | 8.000 | bench `test=workload` in signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Acceptance run length | 40,000 core cycles | 39,000 | case file of `test=acceptance`; every bench run within 40,000 by sign-off's goal in signoff-top-7 | 651bc93 | met |
 | Acceptance stops and restarts per channel | at least 5, at random phase, under full load | 5, 5, 6 and 8 (channels 0 to 3) planned by the case file; the bench's count (its `INFO chN: S stops, R restarts` line) is in no run record | bench `test=acceptance` | 651bc93 | met by the schedule |
-| Acceptance results against the model | running channels bit for bit, restarted ones from their first full frame | `BENCH PASS` | bench `test=acceptance` in signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.5% | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20 | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 at each level | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Setup, func and shift, slow, extracted | 0 | partition +0.464 ns, top +0.586 ns | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Hold, every mode and corner | 0 | partition +0.076 ns, top +0.034 ns | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Flat timing, both levels with SPEF, both modes and corners | 0 | setup +0.438 ns, hold +0.045 ns (fast), boundary hold +0.162 ns | own `flat_timing`, top-v1-eco4 with channel-eco10 | cf679ad | met |
-| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.28 ns | own `pulse_width`, top-v1-eco4 with channel-eco10 | cf679ad | met |
-| Slew, capacitance, fanout, port buffers | library and specification limits | all met at both levels; top worst capacitance 285.1 fF (300), fanout 8 (8) | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Partition utilization | 52% | 52.5% (own `utilization`, passing range 51% to 53%) | own `utilization`, channel-eco10 | cf679ad | met |
-| Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-v1-eco4 | cf679ad | met |
-| Static IR drop, partition, VDD | 1.5% | 0.11% | signoff-channel-7 | cf679ad | met |
-| Static IR drop, partition, VSS | 1.5% | 0.11% | signoff-channel-7 | cf679ad | met |
-| Static IR drop, top, VDD | 1.5% | 0.82% | signoff-top-6 | cf679ad | met |
-| Static IR drop, top, VSS | 1.5% | 0.82% | signoff-top-6 | cf679ad | met |
-| Static IR drop per rail, both levels added | 3% | VDD 0.93%, VSS 0.93% (sums of the rows above) | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Die outline, fixed at RTL freeze | 4,360 x 2,180 um (9,504,800 um2) | 9,504,800 um2 | signoff-top-6 | cf679ad | met |
-| Aspect ratio | about 2:1 | 2.00 | signoff-top-6 | cf679ad | met |
-| Partition outline, fixed at RTL freeze | 1,040 x 1,760 um (1,830,400 um2) | 1,830,400 um2 | signoff-channel-7 | cf679ad | met |
-| Pin sides | partitions in a row on the south edge with the front-end buses in channel order, AXI4-Lite and AXI4-Stream north, clocks and reset mid-west | as specified | own floorplan check, top-v1-eco4 floorplan | cf679ad | met |
-| Layers | partitions Metal1 to Metal5 and TopMetal1, the top adds TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 (partition) and TopMetal2 (top) | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| DRC, partition | no marker | none, 862 rules | signoff-channel-7 | cf679ad | met |
-| LVS, partition | clean | clean | signoff-channel-7 | cf679ad | met |
-| DRC, top | no marker | none on the 590 main rules; the extra rules are left out, as at any release over 10,000 cells | signoff-top-6 | cf679ad | met |
-| LVS, top | clean | clean, with the partition taken from its passing run | signoff-top-6 | cf679ad | met |
-| Antenna | clean | none at either level | signoff-channel-7, signoff-top-6 | cf679ad | met |
-| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, channel-eco10 and top-v1-eco4 | cf679ad | met |
+| Acceptance results against the model | running channels bit for bit, restarted ones from their first full frame | `BENCH PASS` | bench `test=acceptance` in signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.5% | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20 | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 at each level | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Setup, func and shift, slow, extracted | 0 | partition +0.464 ns, top +0.586 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Hold, every mode and corner | 0 | partition +0.076 ns, top +0.034 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Flat timing, both levels with SPEF, both modes and corners | 0 | setup +0.438 ns, hold +0.045 ns (fast), boundary hold +0.162 ns | own `flat_timing`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
+| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.28 ns | own `pulse_width`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
+| Slew, capacitance, fanout, port buffers | library and specification limits | all met at both levels; top worst capacitance 285.1 fF (300), fanout 8 (8) | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Partition utilization | 52% | 52.5% (own `utilization`, passing range 51% to 53%) | own `utilization`, channel-eco10 | 78ec55f | met |
+| Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-v1-eco4 | 78ec55f | met |
+| Static IR drop, partition, VDD | 1.5% | 0.11% | signoff-channel-8 | 78ec55f | met |
+| Static IR drop, partition, VSS | 1.5% | 0.11% | signoff-channel-8 | 78ec55f | met |
+| Static IR drop, top, VDD | 1.5% | 0.82% | signoff-top-7 | 78ec55f | met |
+| Static IR drop, top, VSS | 1.5% | 0.82% | signoff-top-7 | 78ec55f | met |
+| Static IR drop per rail, both levels added | 3% | VDD 0.93%, VSS 0.93% (sums of the rows above) | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Die outline, fixed at RTL freeze | 4,360 x 2,180 um (9,504,800 um2) | 9,504,800 um2 | signoff-top-7 | 78ec55f | met |
+| Aspect ratio | about 2:1 | 2.00 | signoff-top-7 | 78ec55f | met |
+| Partition outline, fixed at RTL freeze | 1,040 x 1,760 um (1,830,400 um2) | 1,830,400 um2 | signoff-channel-8 | 78ec55f | met |
+| Pin sides | partitions in a row on the south edge with the front-end buses in channel order, AXI4-Lite and AXI4-Stream north, clocks and reset mid-west | as specified | own floorplan check, top-v1-eco4 floorplan | 78ec55f | met |
+| Layers | partitions Metal1 to Metal5 and TopMetal1, the top adds TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 (partition) and TopMetal2 (top) | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| DRC, partition | no marker | none, 862 rules | signoff-channel-8 | 78ec55f | met |
+| LVS, partition | clean | clean | signoff-channel-8 | 78ec55f | met |
+| DRC, top | no marker | none on the 590 main rules; the extra rules are left out, as at any release over 10,000 cells | signoff-top-7 | 78ec55f | met |
+| LVS, top | clean | clean, with the partition taken from its passing run | signoff-top-7 | 78ec55f | met |
+| Antenna | clean | none at either level | signoff-channel-8, signoff-top-7 | 78ec55f | met |
+| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, channel-eco10 and top-v1-eco4 | 78ec55f | met |
 | Cells per partition, synthesized without ABC buffers | estimate 18,000; corrected plan 28,600 | 28,580 | channel-p7 | a0a2e40 (record) | over the estimate, at the corrected plan |
-| Cells per partition, synthesized, sign-off count | 54,000 (1.5 x 36,000) | 30,535 (28,508 without buffers and ties) | signoff-channel-7 | cf679ad | met |
-| Cells per partition, placed |  | 34,842 (flow report, fill cells aside) | channel-eco10 | cf679ad | recorded |
+| Cells per partition, synthesized, sign-off count | 54,000 (1.5 x 36,000) | 30,535 (28,508 without buffers and ties) | signoff-channel-8 | 78ec55f | met |
+| Cells per partition, placed |  | 34,842 (flow report, fill cells aside) | channel-eco10 | 78ec55f | recorded |
 | Cells at the top without the partitions, synthesized without ABC buffers | estimate 14,000; corrected plan 27,100 | 27,092 | top-p9 | a0a2e40 (record) | over the estimate, at the corrected plan |
-| Cells at the top, synthesized, sign-off count | 42,000 (1.5 x 28,000) | 29,528 (27,043 without buffers and ties) | signoff-top-6 | cf679ad | met |
-| Cells at the top, placed |  | 37,296 standard cells (flow report of the ECO round, fill cells aside) | top-v1-eco4 | cf679ad | recorded |
-| Placed cells, whole chip | about 86,000 | 176,664 (4 x 34,842 + 37,296) | channel-eco10, top-v1-eco4 | cf679ad | over the estimate |
-| SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-6 | cf679ad | met |
-| Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS | signoff-channel-7 | cf679ad | met |
-| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS | signoff-top-6 | cf679ad | met |
+| Cells at the top, synthesized, sign-off count | 42,000 (1.5 x 28,000) | 29,528 (27,043 without buffers and ties) | signoff-top-7 | 78ec55f | met |
+| Cells at the top, placed |  | 37,296 standard cells (flow report of the ECO round, fill cells aside) | top-v1-eco4 | 78ec55f | recorded |
+| Placed cells, whole chip | about 86,000 | 176,664 (4 x 34,842 + 37,296) | channel-eco10, top-v1-eco4 | 78ec55f | over the estimate |
+| SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-7 | 78ec55f | met |
+| Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS | signoff-channel-8 | 78ec55f | met |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS | signoff-top-7 | 78ec55f | met |
 
 The template length stays at 64 taps. It is the only length from 32 to 96 whose
 early and late halves are each one 16-cycle half-period of the dither, which a
