@@ -95,5 +95,21 @@ What was not run
 
 The kit's extra DRC rules were not run on the top, as sign-off leaves them
 out at a release over 10,000 cells; the partition passes them in its own
-run. The stricter antenna deck from the tool notes was not run on this
-pass's GDS.
+run.
+
+Antenna check without diode credit
+----------------------------------
+
+Sign-off's antenna check and the kit's antenna deck both pass, but the kit's
+deck counts a gate as protected when any diode sits on its net, even one that
+only a higher metal joins. After the tag, the top's hand-off GDS was run
+through a copy of the kit's deck with that credit removed (about 25 minutes).
+It reports one cell with two gates near the north edge, at
+(3,054, 2,085) um, over the cumulative ratio on every layer from Metal2 up::
+
+    Ant.b_Metal2 ... Ant.b_TopMetal2   2 markers each
+    worst cumulative ratio             216.6 (215.7 on the other gate), limit 200
+
+This is listed as an open weakness of the top's GDS. It was found after the
+release runs and is not repaired in ``v1.1``. The partition's GDS was not run
+through this deck.

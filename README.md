@@ -37,6 +37,11 @@ whose top has an ECO round on sign-off's own extraction.
 
 The partition is `channel-eco10` and the top `top-v1-eco4`.
 
+One weakness is open outside sign-off. A copy of the kit's antenna deck
+without its diode credit finds two gates of one cell at the top's north edge
+at a cumulative antenna ratio of 216.6 against 200 (`runs/pass6.rst`). Sign-off's
+antenna check and the kit's own deck pass, and `v1.1` does not repair it.
+
 The RTL is frozen with T = 64, the partition outline at 1,040 x 1,760 um and
 the die at 4,360 x 2,180 um (see `doc/plan.rst`, RTL freeze). How the block
 is placed, clocked, supplied and driven in the chip is in
