@@ -49,7 +49,7 @@ build/early/pitcairn_dcr.v: $(wildcard rtl/*.sv) flow/scripts/synth_top_netlist.
 # Constraints on the placed partition and on the top's netlist, with views
 # of the globally placed partition
 early: build/early/pitcairn_dcr.v
-	$(MAKE) -f flow/flow.mk channel-views ABSTRACT_DB=$(CHANNEL_RESULTS)/3_3_place_gp.odb ABSTRACT_SPEF= \
+	$(MAKE) -f flow/flow.mk channel-views ABSTRACT_DB=$(CHANNEL_RESULTS)/3_3_place_gp.odb ABSTRACT_SPEF_DIR= \
 	  ABSTRACT_DIR=$(CURDIR)/build/early/views
 	$(SIGNOFF) run signoff/dcr_channel.toml --early $(CHANNEL_RESULTS)/3_3_place_gp.odb -j $(CORES) --out build/early/dcr_channel
 	$(SIGNOFF) run signoff/pitcairn_dcr.toml --early build/early/pitcairn_dcr.v -D channel_views=build/early/views -j $(CORES) --out build/early/pitcairn_dcr

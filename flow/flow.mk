@@ -56,7 +56,8 @@ channel-place: channel-floorplan
 	ln -sfn $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_BUILD)/3_place.odb
 	ln -sfn $(CHANNEL_RESULTS)/3_place.sdc $(CHANNEL_BUILD)/3_place.sdc
 
-# Views of the routed partition for the top, one corner a session
+# Views of the routed partition for the top, one corner a session, each from
+# sign-off's extraction of that corner
 CHANNEL_ABSTRACT_SOURCE ?= 6_final
 CHANNEL_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -66,22 +67,28 @@ CHANNEL_TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 ABSTRACT_DB ?= $(CHANNEL_ECO)/$(CHANNEL_ABSTRACT_SOURCE).odb
 ABSTRACT_DIR ?= $(CHANNEL_BUILD)
-ABSTRACT_SPEF ?= $(CHANNEL_ECO)/$(CHANNEL_ABSTRACT_SOURCE).spef
-ABSTRACT = ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_SPEF=$(ABSTRACT_SPEF) ABSTRACT_SDC=$(CHANNEL_SDC) \
+CHANNEL_VIEW_EXTRACTION = $(CHANNEL_BUILD)/views_extraction
+ABSTRACT_SPEF_DIR ?= $(CHANNEL_VIEW_EXTRACTION)/parasitics
+abstract_spef = $(if $(ABSTRACT_SPEF_DIR),$(ABSTRACT_SPEF_DIR)/$(1))
+ABSTRACT = ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_SDC=$(CHANNEL_SDC) \
   ABSTRACT_DIR=$(ABSTRACT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   SLOW_LIB_FILES="$(CHANNEL_SLOW_LIBS)" FAST_LIB_FILES="$(CHANNEL_FAST_LIBS)" \
   TYPICAL_LIB_FILES="$(CHANNEL_TYPICAL_LIBS)"
 
 channel-abstract: channel-eco
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/dcr_channel.toml --only parasitics -j $(FLOW_CORES) --out $(CHANNEL_VIEW_EXTRACTION)
 	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-views
 
 channel-views:
 	mkdir -p $(ABSTRACT_DIR)
-	$(ABSTRACT) ABSTRACT_CORNER=slow openroad -exit -no_init -threads $(FLOW_CORES) \
+	$(ABSTRACT) ABSTRACT_CORNER=slow ABSTRACT_SPEF=$(call abstract_spef,slow_1p08V_125C.spef) \
+	  openroad -exit -no_init -threads $(FLOW_CORES) \
 	  -log $(ABSTRACT_DIR)/abstract_slow.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
-	$(ABSTRACT) ABSTRACT_CORNER=typical openroad -exit -no_init -threads $(FLOW_CORES) \
+	$(ABSTRACT) ABSTRACT_CORNER=typical ABSTRACT_SPEF=$(call abstract_spef,typ_1p20V_25C.spef) \
+	  openroad -exit -no_init -threads $(FLOW_CORES) \
 	  -log $(ABSTRACT_DIR)/abstract_typical.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
-	$(ABSTRACT) ABSTRACT_CORNER=fast openroad -exit -no_init -threads $(FLOW_CORES) \
+	$(ABSTRACT) ABSTRACT_CORNER=fast ABSTRACT_SPEF=$(call abstract_spef,fast_1p32V_m40C.spef) \
+	  openroad -exit -no_init -threads $(FLOW_CORES) \
 	  -log $(ABSTRACT_DIR)/abstract_fast.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null
 
 channel-cts: channel-place
@@ -293,7 +300,7 @@ HANDOFF ?= $(PROJECT_ROOT)/build/handoff
 SIGNOFF_OUT ?= $(PROJECT_ROOT)/build/signoff
 TOP_TYPICAL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/dcr_channel_typical.lib
-TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_ECO)/6_final.odb ABSTRACT_SPEF=$(TOP_ECO)/6_final.spef \
+TOP_VIEWS = ABSTRACT_NAME=pitcairn_dcr ABSTRACT_DB=$(TOP_ECO)/6_final.odb \
   ABSTRACT_SDC=$(TOP_SDC) ABSTRACT_DIR=$(HANDOFF)/pitcairn_dcr PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" TYPICAL_LIB_FILES="$(TOP_TYPICAL_LIBS)"
 
@@ -322,10 +329,16 @@ endef
 
 handoff-views:
 	mkdir -p $(HANDOFF)/dcr_channel $(HANDOFF)/pitcairn_dcr
-	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-views ABSTRACT_DIR=$(HANDOFF)/dcr_channel
+	$(MAKE) -f $(FLOW_DIR)/flow.mk channel-views ABSTRACT_DIR=$(HANDOFF)/dcr_channel \
+	  ABSTRACT_SPEF_DIR=$(SIGNOFF_OUT)/dcr_channel/parasitics
+	# The top was built and signed off on the partition's views
 	for corner in slow typical fast; do \
-	  $(TOP_VIEWS) ABSTRACT_CORNER=$$corner TEST_CONTROLS=free openroad -exit -no_init -threads $(FLOW_CORES) \
-	    -log $(HANDOFF)/pitcairn_dcr/views_$$corner.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null || exit 1; \
+	  cmp $(HANDOFF)/dcr_channel/dcr_channel_$$corner.lib $(CHANNEL_VIEWS)/dcr_channel_$$corner.lib || exit 1; \
+	done
+	for corner in slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  $(TOP_VIEWS) ABSTRACT_CORNER=$${corner%%:*} ABSTRACT_SPEF=$(SIGNOFF_OUT)/pitcairn_dcr/parasitics/$${corner#*:}.spef \
+	    TEST_CONTROLS=free openroad -exit -no_init -threads $(FLOW_CORES) \
+	    -log $(HANDOFF)/pitcairn_dcr/views_$${corner%%:*}.log $(FLOW_DIR)/scripts/abstract.tcl < /dev/null || exit 1; \
 	done
 	cp $(CHANNEL_ECO)/6_final.gds $(HANDOFF)/dcr_channel/dcr_channel.gds
 	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/pitcairn_dcr/pitcairn_dcr.gds

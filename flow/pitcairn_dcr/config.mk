@@ -73,6 +73,8 @@ export SCAN_CHAIN_OFFSET = 32
 export SCAN_CHAIN_CLOCKS = $(foreach chain,0 1 2 3 4 5,core_clk) cfg_clk cfg_clk $(foreach channel,0 1 2 3,ch_clk$(channel) ch_clk$(channel))
 export SCAN_OUT_GATE = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
+# Each SRAM input gets a tie cell of its own (antenna, see the tie script)
+export TIE_MACRO_PINS_ALONE = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 # Sign-off extracts with 12% more capacitance at the slow corner and 12%
@@ -106,6 +108,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock.tcl
+# Slew at each synchronizer's first stage, at the flow's estimate
+export SYNC_SLEW = 0.25
 export CHANNEL_VIEWS
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 

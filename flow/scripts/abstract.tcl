@@ -26,8 +26,56 @@ read_sdc $::env(ABSTRACT_SDC)
 rename set_driving_cell {}
 rename constraint_set_driving_cell set_driving_cell
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { [info exists ::env(ABSTRACT_SPEF)] && [file exists $::env(ABSTRACT_SPEF)] } {
+
+# Parasitics
+# A routed level's views come from sign-off's extraction of this corner, whose
+# capacitance factor differs by corner. Only views of a placed level, with
+# ABSTRACT_SPEF empty, are estimated.
+if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne "" } {
+  if { ![file exists $::env(ABSTRACT_SPEF)] } {
+    error "ABSTRACT_SPEF $::env(ABSTRACT_SPEF) not found"
+  }
   read_spef $::env(ABSTRACT_SPEF)
+
+  # Drivers with loads and no parasitics; unused SRAM outputs have none
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
+       || ![regexp {Found \d+ unannotated drivers} $annotation] } {
+    error "no annotation report for $::env(ABSTRACT_SPEF)"
+  }
+  set missing 0
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^Found \d+ unannotated} $line] } {
+      set section unannotated
+    } elseif { [regexp {^Found \d+ partially} $line] } {
+      set section partial
+    } elseif { $section eq "unannotated" && [regexp {^ (\S+)$} $line -> driver] } {
+      set pin [sta::find_pin $driver]
+      if { $pin eq "NULL" } {
+        error "driver $driver not found"
+      }
+      set loads 0
+      foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while { [$edges has_next] } {
+          if { [[$edges next] role] eq "wire" } {
+            incr loads
+          }
+        }
+        $edges finish
+      }
+      if { $loads } {
+        puts "no parasitics: $driver"
+        incr missing
+      }
+    }
+  }
+  if { $missing || $partial } {
+    error "$::env(ABSTRACT_SPEF): $missing drivers with loads and no parasitics, $partial with part of them"
+  }
 } else {
   estimate_parasitics -placement
 }

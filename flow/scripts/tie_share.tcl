@@ -9,6 +9,14 @@ set block [ord::get_db_block]
 set share 8
 set band 20000
 
+# An SRAM input reaches its gate through the macro's own Metal2. Two such
+# inputs joined on Metal2, with the tie cell reached only through Metal3,
+# put both pins' Metal2 on one gate (ratio 216.6 against 200 at the top in
+# signoff-top-7), which the flow's antenna check does not see from the
+# macro's abstract. Where TIE_MACRO_PINS_ALONE is set, every macro input
+# gets a tie cell of its own.
+set macro_pins_alone [expr {[info exists ::env(TIE_MACRO_PINS_ALONE)] && $::env(TIE_MACRO_PINS_ALONE)}]
+
 foreach {master_name pin_name} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set ties {}
   set old_nets {}
@@ -36,9 +44,22 @@ foreach {master_name pin_name} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   }
   set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
 
+  # Groups of neighbouring pins
+  set groups {}
+  set cell_loads {}
+  foreach load $loads {
+    if { $macro_pins_alone && [[[lindex $load 4] getInst] getMaster] isBlock] } {
+      lappend groups [list $load]
+    } else {
+      lappend cell_loads $load
+    }
+  }
+  for {set first 0} {$first < [llength $cell_loads]} {incr first $share} {
+    lappend groups [lrange $cell_loads $first [expr {$first + $share - 1}]]
+  }
+
   set kept 0
-  for {set first 0} {$first < [llength $loads]} {incr first $share} {
-    set group [lrange $loads $first [expr {$first + $share - 1}]]
+  foreach group $groups {
     set tie [lindex $ties $kept]
     incr kept
     if { $tie eq "" } {

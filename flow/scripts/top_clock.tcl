@@ -291,4 +291,5 @@ for { set channel 0 } { $channel < 4 } { incr channel } {
   balance_to $block $root $partition_clock $target ch${channel}_gated_clock
 }
 
+source [file dirname [info script]]/sync_drivers.tcl
 source [file dirname [info script]]/post_cts.tcl
