@@ -93,7 +93,7 @@ flat_sta::guard insertion_delay_skew {
       [flat_sta::setting CHANNEL_SKEW_LIMIT 0.6]]
   }
 
-  flat_sta::prepare
+  flat_sta::prepare slow
   set figures [flat_sta::session $script func slow]
 
   set lines [list [format "%-9s %6s %8s %8s %9s %6s %8s %6s" clock sinks min mean insertion limit skew limit]]

@@ -48,21 +48,22 @@ proc flat_sta::libraries {corner} {
   return [lmap file $files { existing $file }]
 }
 
-proc flat_sta::databases {} {
+proc flat_sta::signoff_folder {} {
   variable root
-  return [dict create \
-    dcr_channel [setting CHANNEL_DB $root/build/dcr_channel/6_final.odb] \
-    pitcairn_dcr [setting TOP_DB $root/build/pitcairn_dcr/6_final.odb]]
+  return [setting SIGNOFF_OUT $root/build/signoff]
 }
 
-# Placement estimates are for development on unrouted databases only.
-proc flat_sta::parasitics_method {level} {
-  set name [dict get {dcr_channel CHANNEL_PARASITICS pitcairn_dcr TOP_PARASITICS} $level]
-  set method [setting $name [setting PARASITICS extract]]
-  if {$method ni {extract placement}} {
-    error "$name or PARASITICS is $method, not extract or placement"
+proc flat_sta::netlist {level} {
+  return [existing [signoff_folder]/$level/layout/final.v]
+}
+
+proc flat_sta::parasitics {level corner} {
+  set name(slow) slow_1p08V_125C
+  set name(fast) fast_1p32V_m40C
+  if {![info exists name($corner)]} {
+    error "unknown corner $corner"
   }
-  return $method
+  return [existing [signoff_folder]/$level/parasitics/$name($corner).spef]
 }
 
 proc flat_sta::parasitics_folder {} {
@@ -119,48 +120,40 @@ proc flat_sta::stamp {stamp_file stamp} {
   close $channel
 }
 
-# Netlist and parasitics of each level, then the flat chip's, each written
-# once and kept while its sources are unchanged
-proc flat_sta::prepare {} {
+# Parasitics of the flat chip at each corner, joined from sign-off's
+# extraction of both levels, each written once and kept while its sources
+# are unchanged
+proc flat_sta::prepare {corners} {
   variable levels
   variable source_file
-  set rules [existing [setting RCX_RULES [platform]/IHP_rcx_patterns.rules]]
-  set sources {}
+
+  # Netlists, read in each session
   foreach level $levels {
-    set database [existing [file normalize [dict get [databases] $level]]]
-    dict set sources $level [list $database [file mtime $database] [parasitics_method $level] $rules]
+    netlist $level
   }
+
   set folder [parasitics_folder]
   file mkdir $folder
 
-  foreach level $levels {
-    set stamp [dict get $sources $level]
-    lassign $stamp database - method
-    if {[file exists $folder/$level.spef] && [file exists $folder/$level.v]
-        && [unchanged $folder/$level.source $stamp]} {
-      puts "$level: parasitics of $database already in $folder"
+  foreach corner $corners {
+    set top [parasitics pitcairn_dcr $corner]
+    set partition [parasitics dcr_channel $corner]
+    set stamp [lmap path [list $top $partition $source_file] {
+      list [file normalize $path] [file size $path] [file mtime $path]
+    }]
+    if {[file exists $folder/chip_$corner.spef] && [file exists $folder/boundary_$corner.tcl]
+        && [unchanged $folder/chip_$corner.source $stamp]} {
+      puts "$corner: flat parasitics already in $folder"
       continue
     }
-    file delete -force $folder/$level.spef $folder/$level.v $folder/$level.source
-    puts "$level: parasitics ($method) of $database"
-    with_environment [list FLAT_STA_LEVEL $level FLAT_STA_DATABASE $database \
-        FLAT_STA_OUT $folder/$level FLAT_STA_METHOD $method FLAT_STA_RULES $rules] {
-      openroad $source_file $folder/$level.log
-    }
-    stamp $folder/$level.source $stamp
+    file delete -force $folder/chip_$corner.source
+    puts "$corner: flat parasitics from $top and $partition"
+    set boundary [flatten $top $partition $folder/chip_$corner.spef]
+    set channel [open $folder/boundary_$corner.tcl w]
+    puts $channel [list set flat_sta::boundary $boundary]
+    close $channel
+    stamp $folder/chip_$corner.source $stamp
   }
-
-  set stamp [lmap level $levels { file mtime $folder/$level.spef }]
-  if {[file exists $folder/chip.spef] && [file exists $folder/boundary.tcl]
-      && [unchanged $folder/chip.source $stamp]} {
-    return
-  }
-  file delete -force $folder/chip.source
-  set boundary [flatten $folder/pitcairn_dcr.spef $folder/dcr_channel.spef $folder/chip.spef]
-  set channel [open $folder/boundary.tcl w]
-  puts $channel [list set flat_sta::boundary $boundary]
-  close $channel
-  stamp $folder/chip.source $stamp
 }
 
 # Runs the calling script for one mode and corner; returns the figures it recorded
@@ -235,12 +228,12 @@ proc flat_sta::load_design {} {
   # parasitics of a net through a partition pin are filed under its
   # hierarchical net and never found, so the nets of both levels are joined
   # into one SPEF instead.
-  read_verilog [existing $folder/dcr_channel.v]
-  read_verilog [existing $folder/pitcairn_dcr.v]
+  read_verilog [netlist dcr_channel]
+  read_verilog [netlist pitcairn_dcr]
   link_design pitcairn_dcr
-  read_spef [existing $folder/chip.spef]
+  read_spef [existing $folder/chip_$corner.spef]
   check_annotation $::env(FLAT_STA_REPORTS)/${mode}_${corner}_annotation.rpt
-  source [existing $folder/boundary.tcl]
+  source [existing $folder/boundary_$corner.tcl]
 
   # Sign-off holds scan_en and test_mode at the mode's values. The flow's
   # TEST_CONTROLS=free, if still set, would time shift paths in func.
@@ -400,12 +393,13 @@ proc flat_sta::spef_read {path} {
     dict set spef $field [string trim $value]
   }
 
+  set divider [dict get $spef DIVIDER]
   set names {}
   set map [string first "\n*NAME_MAP" $text]
   if {$map >= 0 && $map < $body} {
     foreach line [split [string range $text $map $body] \n] {
       if {[scan $line {*%d %s} index name] == 2} {
-        dict set names *$index $name
+        dict set names *$index [slash_divided $name $divider]
       }
     }
   }
@@ -426,9 +420,19 @@ proc flat_sta::spef_read {path} {
     BUS_DELIMITER [dict get $spef BUS_DELIMITER]]
 }
 
-proc flat_sta::resolve {names token} {
+# A name in the form of a SPEF whose divider is a slash. Sign-off writes its
+# SPEF with the divider |, and the slashes in its names are those of the
+# flattened RTL hierarchy, which the flat SPEF has to escape.
+proc flat_sta::slash_divided {name divider} {
+  if {$divider eq "/"} {
+    return $name
+  }
+  return [string map [list \\\\ \\\\ \\$divider $divider \\/ \\/ / \\/ $divider /] $name]
+}
+
+proc flat_sta::resolve {names divider token} {
   if {[string index $token 0] ne "*"} {
-    return $token
+    return [slash_divided $token $divider]
   }
   set colon [string first : $token]
   if {$colon < 0} {
@@ -442,11 +446,12 @@ proc flat_sta::resolve {names token} {
 # by default, so that no node of another net is named.
 proc flat_sta::net_parse {spef range} {
   set names [dict get $spef names]
+  set divider [dict get $spef DIVIDER]
   set capacitance_scale [dict get $spef C_UNIT]
   set resistance_scale [dict get $spef R_UNIT]
   set lines [split [string range [dict get $spef text] {*}$range] \n]
   lassign [regexp -all -inline {\S+} [lindex $lines 0]] - name total
-  set name [resolve $names $name]
+  set name [resolve $names $divider $name]
   set prefix $name:
   set length [string length $prefix]
   set connections {}
@@ -465,17 +470,17 @@ proc flat_sta::net_parse {spef range} {
     }
     switch -- $section {
       *CONN {
-        set pin [resolve $names [lindex $fields 1]]
+        set pin [resolve $names $divider [lindex $fields 1]]
         lappend connections [list [lindex $fields 0] $pin [lrange $fields 2 end]]
         dict set pins $pin 1
       }
       *CAP {
         if {[llength $fields] == 3} {
-          lappend capacitors [list [resolve $names [lindex $fields 1]] [expr {[lindex $fields 2] * $capacitance_scale}]]
+          lappend capacitors [list [resolve $names $divider [lindex $fields 1]] [expr {[lindex $fields 2] * $capacitance_scale}]]
         } else {
           set value [expr {[lindex $fields 3] * $capacitance_scale}]
           foreach token [lrange $fields 1 2] {
-            set node [resolve $names $token]
+            set node [resolve $names $divider $token]
             if {[dict exists $pins $node] || [string equal -length $length $prefix $node]} {
               lappend capacitors [list $node $value]
             }
@@ -483,7 +488,7 @@ proc flat_sta::net_parse {spef range} {
         }
       }
       *RES {
-        lappend resistors [list [resolve $names [lindex $fields 1]] [resolve $names [lindex $fields 2]] \
+        lappend resistors [list [resolve $names $divider [lindex $fields 1]] [resolve $names $divider [lindex $fields 2]] \
           [expr {[lindex $fields 3] * $resistance_scale}]]
       }
     }
@@ -566,10 +571,13 @@ proc flat_sta::flatten {top_path partition_path out_path} {
   variable partitions
   set top [spef_read $top_path]
   set partition [spef_read $partition_path]
-  foreach field {DIVIDER DELIMITER} {
-    if {[dict get $top $field] ne [dict get $partition $field]} {
-      error "the SPEFs differ in *$field"
+  foreach spef [list $top $partition] {
+    if {[dict get $spef DELIMITER] ne ":"} {
+      error "[dict get $spef path]: *DELIMITER is [dict get $spef DELIMITER], not :"
     }
+  }
+  if {[dict get $top BUS_DELIMITER] ne [dict get $partition BUS_DELIMITER]} {
+    error "the SPEFs differ in *BUS_DELIMITER"
   }
 
   set channel [open $out_path.tmp w]
@@ -577,6 +585,7 @@ proc flat_sta::flatten {top_path partition_path out_path} {
   set head [dict get $top head]
   regsub {\*C_UNIT[^\n]*} $head {*C_UNIT 1 PF} head
   regsub {\*R_UNIT[^\n]*} $head {*R_UNIT 1 OHM} head
+  regsub {\*DIVIDER[^\n]*} $head {*DIVIDER /} head
   puts $channel "[string trimright $head]\n"
 
   # Partition nets, those of ports kept for joining
@@ -706,43 +715,4 @@ proc flat_sta::flatten {top_path partition_path out_path} {
   file rename -force $out_path.tmp $out_path
   puts "flat parasitics: $joined partition pins joined to top nets"
   return $boundary
-}
-
-# Netlist and parasitics of one level, in a session of its own
-proc flat_sta::write_level {} {
-  set database $::env(FLAT_STA_DATABASE)
-  set out $::env(FLAT_STA_OUT)
-  foreach library [libraries slow] {
-    read_liberty $library
-  }
-  read_db $database
-  set block [ord::get_db_block]
-
-  if {$::env(FLAT_STA_METHOD) eq "extract"} {
-    set open 0
-    set nets 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-      incr nets
-      if {[$net getWire] eq "NULL"} {
-        incr open
-      }
-    }
-    if {$open} {
-      error "$database: $open of $nets signal nets are not routed, so there is nothing to extract (PARASITICS=placement estimates them for development)"
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLAT_STA_RULES)
-    write_spef $out.spef.tmp
-  } else {
-    source [platform]/setRC.tcl
-    estimate_parasitics -placement -spef_file $out.spef.tmp
-  }
-  write_verilog $out.v
-  file rename -force $out.spef.tmp $out.spef
-}
-
-if {[info exists ::env(FLAT_STA_LEVEL)]} {
-  flat_sta::write_level
 }

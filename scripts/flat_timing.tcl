@@ -51,7 +51,7 @@ if {[flat_sta::in_session]} {
 }
 
 flat_sta::guard flat_timing {
-  flat_sta::prepare
+  flat_sta::prepare {slow fast}
 
   set rows {}
   set worst ""

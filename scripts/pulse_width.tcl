@@ -52,7 +52,7 @@ if {[flat_sta::in_session]} {
 }
 
 flat_sta::guard pulse_width {
-  flat_sta::prepare
+  flat_sta::prepare {slow fast}
 
   set lines [list [format "%-6s %-6s %8s %8s %8s %8s %9s" mode corner checked sinks missing failing worst]]
   set pass 1
