@@ -48,7 +48,7 @@ foreach {master_name pin_name} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set groups {}
   set cell_loads {}
   foreach load $loads {
-    if { $macro_pins_alone && [[[lindex $load 4] getInst] getMaster] isBlock] } {
+    if { $macro_pins_alone && [[[[lindex $load 4] getInst] getMaster] isBlock] } {
       lappend groups [list $load]
     } else {
       lappend cell_loads $load
