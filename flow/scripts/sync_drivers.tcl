@@ -6,8 +6,9 @@
 # (a size-1 scan flop and buf_2 stages gave 0.97 ns at the first stage in
 # signoff-top-7). Every stage on the way whose load sees more than SYNC_SLEW
 # at the flow's estimate is sized up.
-set sync_slew $::env(SYNC_SLEW)
-set sync_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Hooks are sourced inside a procedure, so what the procedures share is global.
+set ::sync_slew $::env(SYNC_SLEW)
+set ::sync_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sync_block [ord::get_db_block]
 
 proc sync_clocks { pin } {
@@ -73,18 +74,17 @@ foreach register [all_registers -edge_triggered -cells] {
 set sync_before [sync_worst $sync_paths]
 
 # Drivers
-set sync_added 0
-set sync_resized 0
-set dbu [$sync_block getDbUnitsPerMicron]
+set ::sync_added 0
+set ::sync_resized 0
+set ::sync_dbu [$sync_block getDbUnitsPerMicron]
 
 proc sync_location { object } {
-  global dbu
   if { [sta::object_type $object] eq "Pin" } {
     set inst [[sta::sta_to_db_pin $object] getInst]
   } else {
     set inst [sta::sta_to_db_inst $object]
   }
-  return [lmap value [$inst getLocation] { expr {$value / double($dbu)} }]
+  return [lmap value [$inst getLocation] { expr {$value / double($::sync_dbu)} }]
 }
 
 proc sync_driver { load } {
@@ -92,28 +92,26 @@ proc sync_driver { load } {
 }
 
 proc sync_buffer { load location } {
-  global sync_added sync_buffers
-  set name sync_drive$sync_added
-  insert_buffer -buffer_cell [lindex $sync_buffers 0] -load_pins $load -location $location \
+  set name sync_drive$::sync_added
+  insert_buffer -buffer_cell [lindex $::sync_buffers 0] -load_pins $load -location $location \
     -buffer_name $name -net_name ${name}_net
   estimate_parasitics -placement
-  incr sync_added
+  incr ::sync_added
   return [sync_driver $load]
 }
 
 proc sync_size { cell load } {
-  global sync_buffers sync_slew sync_resized
-  foreach master $sync_buffers {
-    if { [get_property $load slew_max] <= $sync_slew } {
+  foreach master $::sync_buffers {
+    if { [get_property $load slew_max] <= $::sync_slew } {
       return
     }
     set current [get_name [get_lib_cells -of_objects $cell]]
-    if { [lsearch $sync_buffers $current] >= [lsearch $sync_buffers $master] } {
+    if { [lsearch $::sync_buffers $current] >= [lsearch $::sync_buffers $master] } {
       continue
     }
     replace_cell $cell [get_lib_cells */$master]
     estimate_parasitics -placement
-    incr sync_resized
+    incr ::sync_resized
   }
 }
 
@@ -122,14 +120,14 @@ proc sync_size { cell load } {
 foreach path $sync_paths {
   foreach stage $path {
     lassign $stage cell load
-    if { [get_property $load slew_max] <= $sync_slew } {
+    if { [get_property $load slew_max] <= $::sync_slew } {
       continue
     }
     if { ![get_property [get_lib_cells -of_objects $cell] is_buffer] } {
       set cell [sync_buffer $load [sync_location $cell]]
     }
     sync_size $cell $load
-    for { set repeat 0 } { $repeat < 3 && [get_property $load slew_max] > $sync_slew } { incr repeat } {
+    for { set repeat 0 } { $repeat < 3 && [get_property $load slew_max] > $::sync_slew } { incr repeat } {
       lassign [sync_location $cell] x y
       lassign [sync_location $load] load_x load_y
       set cell [sync_buffer $load [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]]]
@@ -139,10 +137,10 @@ foreach path $sync_paths {
 }
 estimate_parasitics -placement
 utl::info FLW 920 [format "synchronizer inputs: %d paths, worst slew %.3f ns before, %.3f ns after, %d buffers added, %d resized" \
-  [llength $sync_paths] $sync_before [sync_worst $sync_paths] $sync_added $sync_resized]
+  [llength $sync_paths] $sync_before [sync_worst $sync_paths] $::sync_added $::sync_resized]
 foreach path $sync_paths {
   lassign [lindex $path end] cell load
-  if { [get_property $load slew_max] > $sync_slew } {
+  if { [get_property $load slew_max] > $::sync_slew } {
     utl::warn FLW 921 [format "%s: %.3f ns at the flow's estimate" [get_full_name $load] [get_property $load slew_max]]
   }
 }
