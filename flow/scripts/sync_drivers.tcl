@@ -109,7 +109,7 @@ proc sync_size { cell load } {
     if { [lsearch $::sync_buffers $current] >= [lsearch $::sync_buffers $master] } {
       continue
     }
-    replace_cell $cell [get_lib_cells */$master]
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
     estimate_parasitics -placement
     incr ::sync_resized
   }
