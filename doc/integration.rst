@@ -14,8 +14,9 @@ registers do is specified in the interface document. This note covers what
 the chip needs in order to place, clock, supply and drive the block.
 
 The figures come from the routed partition ``channel-eco10``, the routed top
-``top-v1-eco4`` and their sign-off runs ``signoff-channel-7`` and
-``signoff-top-6``, both SIGNOFF PASS. Figures of other runs name them.
+``top-v2-eco1`` and their sign-off runs ``signoff-channel-9`` and
+``signoff-top-9`` of the seventh pass's clean run. Figures of other runs
+name them.
 
 Outline and pins
 ----------------
@@ -23,7 +24,7 @@ Outline and pins
 The LEF obstructs every layer that the block uses over its whole outline,
 Metal1 to TopMetal2, so the chip routes nothing across it. Signals use
 Metal2 to Metal5 at both levels. Positions below are those of the floorplan
-that ``top-v1-eco4`` was built from, with the origin at the lower left corner. The
+that ``top-v2-eco1`` was built from, with the origin at the lower left corner. The
 LEF is the reference for every pin.
 
 .. list-table::
@@ -210,9 +211,11 @@ The partition as the top sees it
 The top was built against the partition's Liberty views, which carry the
 clock latency from the ``ch_clk`` pin to the partition's registers as clock
 tree arcs and the port timing of its own constraints, written without the
-constraints' driving cells, since the top drives the pins with its own. The
-latency is that of ``channel-eco10`` (``dcr_channel_latency_CORNER.txt``
-beside the views):
+constraints' driving cells, since the top drives the pins with its own. Each
+corner's view is written from sign-off's extraction of the routed partition
+at that corner, so the top is built and signed off on the partition's
+timing as sign-off reads it. The latency is that of ``channel-eco10``
+(``dcr_channel_latency_CORNER.txt`` beside the views):
 
 .. list-table::
    :header-rows: 1
@@ -222,17 +225,17 @@ beside the views):
      - Earliest (ns)
      - Latest (ns)
    * - slow
-     - 1.751
-     - 1.655
-     - 2.142
+     - 1.792
+     - 1.681
+     - 2.199
    * - typical
      - 1.198
      - 1.115
      - 1.472
    * - fast
-     - 0.886
-     - 0.817
-     - 1.103
+     - 0.861
+     - 0.801
+     - 1.066
 
 The top brings its own ``ch_clkN`` registers to the middle of the slow range
 after the partition's pin. The partition's constraints give each port a
@@ -388,8 +391,9 @@ top.
      - Abstract with the pins and an obstruction on every layer used,
        written from the routed database.
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - Timing models written from the routed database and the flow's own
-       extraction, one corner a session, on the kit's slow (1.08 V, 125 C),
+     - Timing models written from the routed database and sign-off's
+       extraction of the same corner (the SPEFs below), one corner a
+       session, on the kit's slow (1.08 V, 125 C),
        typical (1.20 V, 25 C) and fast (1.32 V, -40 C, SRAM -55 C)
        libraries. Arcs start from an ideal input edge with no source
        latency. The top's sign-off times the partitions by these views.
@@ -413,12 +417,12 @@ top.
 
 Sign-off reads the constraints once for each corner and picks the reference
 register at that corner alone, so its pick can differ from the hand-off's by
-one register whose arrival is equally near the mean. The Liberty views come
-from the flow's extraction, whose rules differ from sign-off's (the
-partition's worst path read -0.25 ns in the flow and -0.86 ns at sign-off
-before its last ECO rounds). The top's sign-off times the partitions by
-these views, so paths across the boundary are also timed by the own
-``flat_timing`` script, which extracts both levels and times them flat.
+one register whose arrival is equally near the mean. The Liberty views and
+the SPEFs of one level come from the same extraction, and the partition's
+hand-off views are checked to equal, byte for byte, those that the top was
+built and signed off on. Paths across the boundary are also timed flat by
+the own ``flat_timing`` script, on sign-off's netlists and SPEFs of both
+levels.
 
 What the block assumes of its neighbours
 ----------------------------------------

@@ -115,16 +115,34 @@ proc sync_size { cell load } {
   }
 }
 
-# A register or gate on the way gets a buffer of its own for the branch,
-# and a wire too long for one buffer gets repeaters half way to the load.
+# Only the synchronizer's own part of the way is sized. Its first driver
+# that is a register or gate, or that also drives other loads, gets a
+# buffer of its own beside it for the branch instead: upsizing a shared
+# buffer sped up a timed path beside it (stop_request[3] into u_search3's
+# stop_request_last missed hold by 0.005 ns in top-v2). A wire too long for
+# one buffer gets repeaters half way to the load.
+proc sync_shared { load } {
+  return [expr {[llength [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == input"]] > 1}]
+}
+
 foreach path $sync_paths {
-  foreach stage $path {
+  set own {}
+  foreach stage [lreverse $path] {
+    lassign $stage cell load
+    if { [get_property [get_lib_cells -of_objects $cell] is_buffer] && ![sync_shared $load] } {
+      set own [linsert $own 0 $stage]
+      continue
+    }
+    if { [get_property $load slew_max] > $::sync_slew } {
+      set own [linsert $own 0 [list [sync_buffer $load [sync_location $cell]] $load]]
+    }
+    break
+  }
+
+  foreach stage $own {
     lassign $stage cell load
     if { [get_property $load slew_max] <= $::sync_slew } {
       continue
-    }
-    if { ![get_property [get_lib_cells -of_objects $cell] is_buffer] } {
-      set cell [sync_buffer $load [sync_location $cell]]
     }
     sync_size $cell $load
     for { set repeat 0 } { $repeat < 3 && [get_property $load slew_max] > $::sync_slew } { incr repeat } {
