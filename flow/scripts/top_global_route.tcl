@@ -69,6 +69,17 @@ foreach inst [$block getInsts] {
                         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]] \
         -buffer_name partition_fanout_$split -net_name partition_fanout_${split}_net
       incr split
+
+      # The new buffer is itself a top gate on the partition's net, and
+      # without a diode beside it one collected 355 times its gate area of
+      # Metal4 from the partition's pin before Metal5 joined its driver
+      # (res_last[0] in top-v3-eco1, on the kit's deck without diode credit).
+      foreach driver [[[lindex $members 0 2] getNet] getITerms] {
+        if { [$driver isOutputSignal] } {
+          lassign [[$driver getInst] getLocation] x y
+          add_diode $block [[ord::get_db] findMaster sg13g2_antennanp] $net $x $y
+        }
+      }
     }
   }
 }
