@@ -14,9 +14,8 @@ registers do is specified in the interface document. This note covers what
 the chip needs in order to place, clock, supply and drive the block.
 
 The figures come from the routed partition ``channel-eco10``, the routed top
-``top-v2-eco1`` and their sign-off runs ``signoff-channel-9`` and
-``signoff-top-9`` of the seventh pass's clean run. Figures of other runs
-name them.
+``top-v4-eco1`` and their sign-off runs ``signoff-channel-8`` and
+``signoff-top-10``, both SIGNOFF PASS. Figures of other runs name them.
 
 Outline and pins
 ----------------
@@ -24,7 +23,7 @@ Outline and pins
 The LEF obstructs every layer that the block uses over its whole outline,
 Metal1 to TopMetal2, so the chip routes nothing across it. Signals use
 Metal2 to Metal5 at both levels. Positions below are those of the floorplan
-that ``top-v2-eco1`` was built from, with the origin at the lower left corner. The
+that ``top-v4-eco1`` was built from, with the origin at the lower left corner. The
 LEF is the reference for every pin.
 
 .. list-table::
@@ -105,7 +104,7 @@ Insertion delay
 The specification has the front-end and DMA neighbours balanced to
 2.7 ns of insertion on ``core_clk`` and ``cfg_clk`` and 4.6 ns on ``ch_clkN``
 through the partition. We measured the flat chip with both levels'
-parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-v1-eco4``
+parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-v3-eco1``, whose clock tree ``top-v4-eco1`` shares,
 with ``channel-eco10``):
 
 .. list-table::
@@ -119,29 +118,29 @@ with ``channel-eco10``):
    * - ``core_clk``
      - DMA on AXI4-Stream
      - 2.7
-     - 2.361
-     - 0.444
+     - 2.400
+     - 0.285
    * - ``cfg_clk``
      - host on AXI4-Lite
      - 2.7
-     - 1.660
-     - 0.219
+     - 1.725
+     - 0.208
    * - ``ch_clkN``
      - front-end N
      - 4.6
-     - 3.438 to 4.129 over the four channels
-     - 0.490 in every channel
+     - 3.472 to 4.219 over the four channels
+     - 0.520 in every channel
 
 Insertion is the latest register or SRAM clock pin, and skew the spread from
 the earliest. The port budgets count from the mean clock arrival at the
 block's own registers, not from the pin, because the neighbours are balanced
 to the same insertion. Sign-off's ``clocks`` check holds the registers at
-the ports within its port skew limit of that mean (``signoff-top-6``). The
+the ports within its port skew limit of that mean (``signoff-top-10``). The
 mean itself is printed by the own script and is not in a run record, so it
 is not given here. If a neighbour is clocked later than our mean, the difference is
 taken from the block's setup margin at its inputs, and if earlier, from the
-margin at its outputs. The top's worst setup slack is +0.586 ns at the slow
-corner (``signoff-top-6``), so the DMA side should be balanced to our mean
+margin at its outputs. The top's worst setup slack is +0.467 ns at the slow
+corner (``signoff-top-10``), so the DMA side should be balanced to our mean
 ``core_clk`` arrival and not simply to the 2.7 ns limit.
 
 Port timing
@@ -193,15 +192,15 @@ the reference edge.
 
 In ``shift`` every port has 8.0 ns (20% of 40 ns). Every switching port has a
 buffer of its own. At these budgets the top meets setup by
-+0.586 ns and hold by +0.034 ns (``signoff-top-6``), and flat across both
-levels by +0.438 ns and +0.045 ns (own ``flat_timing``, ``top-v1-eco4`` with
++0.467 ns and hold by +0.041 ns (``signoff-top-10``), and flat across both
+levels by +0.290 ns and +0.033 ns (own ``flat_timing``, ``top-v3-eco1`` with
 ``channel-eco10``). Slack per interface is not in the records.
 
 Scan has 48 chains, each in one clock domain. Bits [31:0] are the
 partitions' (8 per channel, channel 0 in [7:0]), [37:32] the top's
 ``core_clk`` chains, [39:38] its ``cfg_clk`` chains and [41:40] to [47:46]
 two per channel clock. The partition's chains hold 489 or 490 flops and the
-top's 230 to 490 (own ``scan_shift``, ``channel-eco10`` and ``top-v1-eco4``).
+top's 230 to 490 (own ``scan_shift``, ``channel-eco10`` and ``top-v4-eco1``).
 ``scan_en`` and ``test_mode`` must be tied low in normal operation, and
 ``scan_out`` is low while ``test_mode`` is low.
 
@@ -333,13 +332,13 @@ other feed is counted.
      - both ends of every TopMetal2 strap
      - 1.5%
      - 0.82% / 0.82%
-     - ``signoff-top-6``
+     - ``signoff-top-10``
    * - Partition
      - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps 2.2 um wide at 50.4 um
      - 1,435 points where the top's TopMetal2 straps cross its TopMetal1
      - 1.5%
      - 0.11% / 0.11%
-     - ``signoff-channel-7``
+     - ``signoff-channel-8``
 
 The specification's 3% per rail is shared as 1.5% for each level, because
 the drops of the two levels add. Together they come to 0.93% on VDD and
@@ -357,11 +356,11 @@ Power
      - Power (mW)
      - Run
    * - Whole block (``pitcairn_dcr``), each partition at its own figure
-     - 173.5
-     - ``signoff-top-6``
+     - 173.3
+     - ``signoff-top-10``
    * - One partition (``dcr_channel``)
      - 30.31
-     - ``signoff-channel-7``
+     - ``signoff-channel-8``
 
 Both figures are sign-off's, at the typical corner, with the activity of the
 gate-level bench run ``test=workload``. That run loads templates for both

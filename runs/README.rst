@@ -14,7 +14,10 @@ partition's clock-tree views, ``top-b1`` the top built on ``channel-eco9`` and
 pass, ``top-v1`` is the top built on ``channel-eco10``'s views written
 without driving cells, and ``top-v1-eco1`` to ``top-v1-eco4`` the tries of
 the top's ECO round on it. The sixth pass's ``make signoff`` rebuilt ``channel-eco10``
-and ``top-v1-eco4`` with the same DEFs. A sign-off row whose stage names checks ran only those.
+and ``top-v1-eco4`` with the same DEFs. In the seventh pass, ``top-v2`` and
+``top-v3`` and ``top-v4`` are tops built on views of ``channel-eco10`` written from
+sign-off's extraction, with their ECO rounds ``top-v2-eco1`` and
+``top-v3-eco1`` and ``top-v4-eco1``. A sign-off row whose stage names checks ran only those.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
@@ -567,6 +570,51 @@ unless a row says otherwise.
      - 0 (sign-off, 590 main rules)
      - IR 0.82%
      - ``pass6.rst``
+   * - top-v2-eco1 (``top-v2`` and its ECO round, on the new views)
+     - routed, ECO round
+     - +0.23 (flow, after the ECO's reroute)
+     - 0
+     - +0.05 (flow)
+     - 0
+     - 0
+     - 508 ``tielo`` and 554 ``tiehi`` cells
+     - ``pass7.rst``
+   * - signoff-top-8 (on top-v2-eco1, stopped after ``slack``)
+     - 13 checks: slack FAIL
+     - not read
+     - 0
+     - -0.005 (fast, stop request into ``u_search3``)
+     -
+     -
+     - a shared buffer upsized by the synchronizer sizing
+     - ``pass7.rst``
+   * - top-v3-eco1 (sizing of the synchronizer's own branch only)
+     - routed, ECO round
+     - +0.23 (flow, after the ECO's reroute)
+     - 0
+     - +0.07 (flow)
+     - 0
+     - 0
+     - 19 buffers added and 6 resized on the ways into synchronizers
+     - ``pass7.rst``
+   * - signoff-top-9 (on top-v3-eco1, with channel-eco10)
+     - whole sign-off: SIGNOFF PASS
+     - +0.456
+     - 0
+     - +0.033
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.82%, power 173.30 mW, record passed
+     - ``pass7.rst``
+   * - signoff-top-10 (on top-v4-eco1, diodes at the split buffers)
+     - whole sign-off: SIGNOFF PASS
+     - +0.467
+     - 0
+     - +0.041
+     - 0
+     - 0 (sign-off, 590 main rules)
+     - IR 0.82%, power 173.31 mW
+     - ``pass7.rst``
 
 Other records: ``signoff_pass6_excerpt.txt`` (the check lines of the sixth pass's sign-off and release runs), ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
 pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench

@@ -17,7 +17,7 @@ plan is `doc/design_review.rst` and the test plan `doc/verification.rst`.
 
 ## Status
 
-**Signed off.** One `make signoff` from a clean checkout of `78ec55f`, with
+**Release 1.1 is signed off.** One `make signoff` from a clean checkout of `78ec55f`, with
 an empty build folder, gave **SIGNOFF PASS** at both levels
 (`signoff-channel-8`, `signoff-top-7`), and every own check and every
 hand-off constraint check passed (`runs/pass6.rst`). `signoff run --release`
@@ -26,6 +26,21 @@ on the same databases gave **SIGNOFF PASS** at both levels
 adds only these records (this file and `runs/`) to `78ec55f`, so its build
 is that run's. The sign-off and own-check figures below come from that run,
 and every row names its run and commit.
+
+**Release 1.2 is in progress and not signed off by a clean run.** The
+seventh pass (`runs/pass7.rst`) writes the partition's views from sign-off's
+extraction of each corner, runs the own flat checks on sign-off's SPEFs,
+gives each SRAM input at the top a tie cell of its own and each split
+partition output a diode (antenna), and sizes the nets into synchronizer
+first stages (worst slew 1.116 ns in `signoff-top-7`, 0.281 ns in
+`signoff-top-10`). The top built that way, `top-v4-eco1` on the unchanged
+`channel-eco10`, gave SIGNOFF PASS (`signoff-top-10`: setup +0.467 ns, hold
++0.041 ns, 173.31 mW, IR 0.82%), and its hand-off constraint checks pass.
+Still open for 1.2: one `make signoff` from a clean checkout of the final
+commit, `signoff run --release` on both levels, the own checks of
+`top-v4-eco1` (those of `top-v3-eco1` all pass), and the stricter antenna
+deck on `top-v4-eco1`'s GDS (the partition's GDS has no marker). The table
+below still gives the release 1.1 figures of `78ec55f`.
 
 The run repeated the fifth pass exactly (`runs/pass5.rst`): the routed DEFs
 of the partition and of the top before and after its ECO round have the same
@@ -37,16 +52,17 @@ whose top has an ECO round on sign-off's own extraction.
 
 The partition is `channel-eco10` and the top `top-v1-eco4`.
 
-One weakness is open outside sign-off. A copy of the kit's antenna deck
-without its diode credit finds two gates of one cell at the top's north edge
-at a cumulative antenna ratio of 216.6 against 200 (`runs/pass6.rst`). Sign-off's
-antenna check and the kit's own deck pass, and `v1.1` does not repair it.
+One weakness of `v1.1` is open outside sign-off. A copy of the kit's antenna
+deck without its diode credit finds one SRAM input gate at the top at a
+cumulative antenna ratio of 216.6 against 200 (`runs/pass6.rst`). Sign-off's
+antenna check and the kit's own deck pass. The seventh pass repairs its
+cause in the flow (`runs/pass7.rst`).
 
 The RTL is frozen with T = 64, the partition outline at 1,040 x 1,760 um and
 the die at 4,360 x 2,180 um (see `doc/plan.rst`, RTL freeze). How the block
 is placed, clocked, supplied and driven in the chip is in
-`doc/integration.rst`. `signoff/pending` holds only the cell estimates, which
-are the specification's estimates and not a limit. The top's DRC runs the
+`doc/integration.rst`. `signoff/pending` is empty: the cell counts are compared with the
+specification's estimates in the table, which are not limits. The top's DRC runs the
 kit's main rules and leaves out its extra ones, as sign-off does at a release
 over 10,000 cells, with the reason in `signoff/pitcairn_dcr.toml`. The
 partition passes the extra rules in its own run.
@@ -143,11 +159,13 @@ Python 3, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Results go to
 | `make cases` | Writes the bench's case files from the model |
 | `make bench` | The bench through `signoff` |
 | `make xcheck` | Icarus four-state check of the control outputs after reset |
-| `make -f flow/flow.mk channel-abstract` | Builds the partition to GDS, runs its nine ECO rounds (the last three on sign-off's own extraction) and writes its views, one corner a session |
+| `make -f flow/flow.mk channel-abstract` | Builds the partition to GDS, runs its nine ECO rounds (the last three on sign-off's own extraction), extracts it with `signoff --only parasitics` and writes its views, one corner a session, each from that corner's SPEF |
 | `make -f flow/flow.mk top-final` | Builds the top around the partition's views |
 | `make -f flow/flow.mk top-eco` | The top's ECO round on sign-off's own extraction of the routed top |
 | `make -f flow/flow.mk handoff` | Hand-off views of both levels in `build/handoff/`, after a sign-off run of each: GDS, LEF, Liberty per corner, sign-off's netlist and its SPEF per corner, and stand-alone constraints of each mode, read back in OpenSTA |
 | `make signoff` | Everything above from a clean checkout: both levels to GDS with their ECO rounds, the supply feed points, `signoff` on the partition beside the top's build, then on the top, the hand-off views and the project's own checks |
 | `make own-checks` | The own checks alone: scan shift, utilization and channel width, insertion delay and skew, flat timing, pulse width |
+| `openroad -exit -no_init scripts/sync_slew.tcl` | After `make signoff`: the slew at every synchronizer first stage that sign-off's crossing report names, on its slow extraction of the top (a report, not a check) |
+| `python3 scripts/compare_views.py OLD.lib NEW.lib` | The largest change of each port group's arcs between two timing views |
 
 `.ci/run` installs what CI uses and runs `make test`.
