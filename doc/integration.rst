@@ -104,7 +104,7 @@ Insertion delay
 The specification has the front-end and DMA neighbours balanced to
 2.7 ns of insertion on ``core_clk`` and ``cfg_clk`` and 4.6 ns on ``ch_clkN``
 through the partition. We measured the flat chip with both levels'
-parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-v3-eco1``, whose clock tree ``top-v4-eco1`` shares,
+parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-v4-eco1``
 with ``channel-eco10``):
 
 .. list-table::
@@ -118,17 +118,17 @@ with ``channel-eco10``):
    * - ``core_clk``
      - DMA on AXI4-Stream
      - 2.7
-     - 2.400
-     - 0.285
+     - 2.405
+     - 0.323
    * - ``cfg_clk``
      - host on AXI4-Lite
      - 2.7
-     - 1.725
-     - 0.208
+     - 1.720
+     - 0.193
    * - ``ch_clkN``
      - front-end N
      - 4.6
-     - 3.472 to 4.219 over the four channels
+     - 3.483 to 4.203 over the four channels
      - 0.520 in every channel
 
 Insertion is the latest register or SRAM clock pin, and skew the spread from
@@ -193,7 +193,7 @@ the reference edge.
 In ``shift`` every port has 8.0 ns (20% of 40 ns). Every switching port has a
 buffer of its own. At these budgets the top meets setup by
 +0.467 ns and hold by +0.041 ns (``signoff-top-10``), and flat across both
-levels by +0.290 ns and +0.033 ns (own ``flat_timing``, ``top-v3-eco1`` with
+levels by +0.287 ns and +0.041 ns (own ``flat_timing``, ``top-v4-eco1`` with
 ``channel-eco10``). Slack per interface is not in the records.
 
 Scan has 48 chains, each in one clock domain. Bits [31:0] are the

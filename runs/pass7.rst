@@ -136,8 +136,7 @@ No target moved over its limit. On ``top-v3-eco1`` every own check passed: utili
 ``insertion_delay_skew`` margin 0.080 (``core_clk`` 2.400 / 0.285 ns,
 ``cfg_clk`` 1.725 / 0.208 ns, ``ch_clk`` 3.472 to 4.219 / 0.520 ns), flat
 setup +0.290 ns and hold +0.033 ns, pulse width +3.310 ns, scan shift 8 and
-48 chains. The own checks of ``top-v4-eco1`` were still running when this
-record was written.
+48 chains. The figures of ``top-v4-eco1`` follow below.
 
 Antenna without diode credit
 ----------------------------
@@ -187,10 +186,17 @@ split buffer now gets a diode beside it as well (``81263f8``).
 ``top-v4-eco1`` passed sign-off whole (``signoff-top-10``, SIGNOFF PASS,
 31 checks): setup +0.467 ns, hold +0.041 ns, power 173.31 mW, IR drop
 0.82%, DRC none on the 590 main rules. Its hand-off constraint checks pass
-for both levels, modes and corners. The stricter deck was started on its
-GDS as this record was written, and its result is not in this record, so
-the antenna item stays open. The worst slew at a synchronizer's first stage
+for both levels, modes and corners. The stricter deck on its GDS (27
+minutes at twelve threads) has no marker in any of its 31 rules, so both
+levels now come under 200. The worst slew at a synchronizer's first stage
 in ``signoff-top-10`` is 0.281 ns (``u_slice3.u_ack_sync``).
+
+Every own check passed on ``top-v4-eco1`` with ``channel-eco10``:
+utilization 52.5%, channel 40 um, ``insertion_delay_skew`` margin 0.080
+(``core_clk`` 2.405 / 0.323 ns, ``cfg_clk`` 1.720 / 0.193 ns, ``ch_clk``
+3.483 to 4.203 / 0.520 ns), flat setup +0.287 ns and hold +0.041 ns
+(boundary hold +0.132 ns), pulse width +3.310 ns, scan shift 8 and 48
+chains.
 
 Synchronizer inputs
 -------------------

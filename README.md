@@ -36,10 +36,11 @@ first stages (worst slew 1.116 ns in `signoff-top-7`, 0.281 ns in
 `signoff-top-10`). The top built that way, `top-v4-eco1` on the unchanged
 `channel-eco10`, gave SIGNOFF PASS (`signoff-top-10`: setup +0.467 ns, hold
 +0.041 ns, 173.31 mW, IR 0.82%), and its hand-off constraint checks pass.
-Still open for 1.2: one `make signoff` from a clean checkout of the final
-commit, `signoff run --release` on both levels, the own checks of
-`top-v4-eco1` (those of `top-v3-eco1` all pass), and the stricter antenna
-deck on `top-v4-eco1`'s GDS (the partition's GDS has no marker). The table
+Every own check passes on it (flat hold +0.041 ns, `core_clk` skew
+0.323 ns, `ch_clk` skew 0.520 ns), and the stricter antenna deck finds no
+marker on either level's GDS. Still open for 1.2: one `make signoff` from a
+clean checkout of the final commit and `signoff run --release` on both
+levels. The table
 below still gives the release 1.1 figures of `78ec55f`.
 
 The run repeated the fifth pass exactly (`runs/pass5.rst`): the routed DEFs
