@@ -88,9 +88,6 @@ module dcr_channel (
       place_position0_q <= 12'd0;
       place_position1_q <= 12'd0;
       template_valid_q <= 1'b0;
-      template_echo_q <= 1'b0;
-      template_index_q <= 6'd0;
-      template_data_q <= 12'd0;
     end else begin
       place_valid_q <= place_valid;
       template_valid_q <= tmpl_valid;
@@ -99,11 +96,17 @@ module dcr_channel (
         place_position0_q <= place_pos0;
         place_position1_q <= place_pos1;
       end
-      if (tmpl_valid) begin
-        template_echo_q <= tmpl_echo;
-        template_index_q <= tmpl_index;
-        template_data_q <= tmpl_data;
-      end
+    end
+  end
+
+  // Only the tap's valid bit is reset. The taps keep their values through a
+  // reset, and a reset that reached the echo, index or data here ahead of the
+  // valid bit could write a tap that no write addressed.
+  always_ff @(posedge ch_clk) begin
+    if (tmpl_valid) begin
+      template_echo_q <= tmpl_echo;
+      template_index_q <= tmpl_index;
+      template_data_q <= tmpl_data;
     end
   end
 

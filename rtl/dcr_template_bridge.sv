@@ -29,12 +29,17 @@ module dcr_template_bridge (
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       request <= 1'b0;
-      tap_hold <= '0;
     end else if (start) begin
       request <= 1'b1;
-      tap_hold <= {start_echo, start_index, start_data};
     end else if (done) begin
       request <= 1'b0;
+    end
+  end
+
+  // The tap itself has no reset, so that a reset can only withdraw a write
+  always_ff @(posedge cfg_clk) begin
+    if (start) begin
+      tap_hold <= {start_echo, start_index, start_data};
     end
   end
 
@@ -60,17 +65,17 @@ module dcr_template_bridge (
     if (!ch_rst_n) begin
       acknowledge <= 1'b0;
       tmpl_valid <= 1'b0;
-      tmpl_echo <= 1'b0;
-      tmpl_index <= '0;
-      tmpl_data <= '0;
     end else begin
       tmpl_valid <= request_sync & ~acknowledge;
       acknowledge <= request_sync;
-      if (request_sync & ~acknowledge) begin
-        tmpl_echo <= tap_hold[18];
-        tmpl_index <= tap_hold[17:12];
-        tmpl_data <= tap_hold[11:0];
-      end
+    end
+  end
+
+  always_ff @(posedge ch_clk) begin
+    if (request_sync & ~acknowledge) begin
+      tmpl_echo <= tap_hold[18];
+      tmpl_index <= tap_hold[17:12];
+      tmpl_data <= tap_hold[11:0];
     end
   end
 
