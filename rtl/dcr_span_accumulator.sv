@@ -5,8 +5,10 @@
 // frame count rides in the spare upper bits of word 1 and is incremented on
 // the write-back, and word 0 carries the frame number for the record header.
 // A fresh group stores instead of adding, and a complete group is skipped
-// until the formatter has sent its record. Port A serves the readout in
-// every cycle outside the span.
+// until the formatter has sent its record. After reset, group g completes its
+// first record after A - (g mod 4) frames, so that only a quarter of the
+// groups fall due in any one frame. Port A serves the readout in every cycle
+// outside the span.
 module dcr_span_accumulator
   import dcr_channel_pkg::*;
 (
@@ -140,6 +142,7 @@ module dcr_span_accumulator
 
   // Group state
   logic       group_fresh [GROUP_COUNT];
+  logic       group_first [GROUP_COUNT];
   logic       group_complete [GROUP_COUNT];
   logic [4:0] read_group;
   logic       read_group_first;
@@ -151,6 +154,7 @@ module dcr_span_accumulator
   logic       add_valid;
   logic       add_take;
   logic       add_store;
+  logic       add_first;
   logic [7:0] add_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,6 +162,7 @@ module dcr_span_accumulator
       add_valid <= 1'b0;
       add_take <= 1'b0;
       add_store <= 1'b0;
+      add_first <= 1'b0;
       add_word <= 8'd0;
     end else begin
       add_valid <= read_valid;
@@ -165,6 +170,7 @@ module dcr_span_accumulator
       if (read_valid && read_group_first) begin
         add_take <= !group_complete[read_group];
         add_store <= group_fresh[read_group];
+        add_first <= group_first[read_group];
       end
     end
   end
@@ -172,6 +178,7 @@ module dcr_span_accumulator
   // Write stage
   logic        write_valid;
   logic        write_store;
+  logic        write_first;
   logic [7:0]  write_word;
   logic [31:0] even_data;
   logic [31:0] odd_data;
@@ -180,10 +187,12 @@ module dcr_span_accumulator
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_store <= 1'b0;
+      write_first <= 1'b0;
       write_word <= 8'd0;
     end else begin
       write_valid <= add_valid && add_take;
       write_store <= add_store;
+      write_first <= add_first;
       write_word <= add_word;
     end
   end
@@ -205,24 +214,28 @@ module dcr_span_accumulator
   logic        write_count;
   logic [12:0] count_stored;
   logic [12:0] count_next;
+  logic [12:0] count_target;
 
   assign write_group = write_word[7:3];
   assign write_header = write_word[2:0] == 3'd0;
   assign write_count = write_word[2:0] == 3'd1;
   assign count_stored = {odd_data[28:24], even_data[31:24]};
   assign count_next = write_store ? 13'd1 : count_stored + 13'd1;
+  assign count_target = write_first ? accum_frames - {11'd0, write_group[1:0]} : accum_frames;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int group = 0; group < GROUP_COUNT; group++) begin
         group_fresh[group] <= 1'b1;
+        group_first[group] <= 1'b1;
         group_complete[group] <= 1'b0;
       end
     end else begin
       for (int group = 0; group < GROUP_COUNT; group++) begin
         if (write_valid && write_count && write_group == 5'(group)) begin
           group_fresh[group] <= 1'b0;
-          group_complete[group] <= count_next == accum_frames;
+          group_first[group] <= 1'b0;
+          group_complete[group] <= count_next == count_target;
         end
         if (release_valid && release_group == 5'(group)) begin
           group_fresh[group] <= 1'b1;
