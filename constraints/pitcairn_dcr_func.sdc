@@ -58,45 +58,59 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input" {rst_n fe* s_axil_* m_axis_* scan_* test_mode}]
 set_load 0.010 [all_outputs]
 
-# Port budgets count from the mean clock arrival at our own registers,
-# because the neighbours are balanced to the same insertion delay.
+# Neighbours' clock arrival
+# The front-end, DMA and host neighbours are balanced to the insertion
+# limits, so at the slow corner their registers are clocked 2.7 ns (core_clk,
+# cfg_clk) or 4.6 ns (ch_clkN) after our clock pins. Our own registers sit
+# earlier, at their mean arrival, which the delays below are written against.
+# Each input's -max therefore grows by the difference and each output's -min
+# falls by it. The -min of an input and the -max of an output keep the
+# specification's figures, which is the stricter side.
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] neighbours.tcl]
+
+set balance(core_clk) 2.7
+set balance(cfg_clk) 2.7
+foreach clock $channel_clocks { set balance($clock) 4.6 }
+
 foreach clock [array names period] {
     set outside($clock) [at_mean_arrival $clock]
+    lassign [neighbour_offsets $clock $balance($clock)] input_offset($clock) output_offset($clock)
 }
 
 # Front-end samples and phase commands
 foreach n $channels {
     set inputs [get_ports "fe${n}_sample* fe${n}_frame"]
     set outputs [get_ports "fe${n}_phase*"]
+    set clock ch_clk$n
     if {$shift} {
-        set_input_delay {*}$outside(ch_clk$n) -max 8.0 $inputs
-        set_output_delay {*}$outside(ch_clk$n) -max 8.0 $outputs
+        set_input_delay {*}$outside($clock) -max [expr {8.0 + $input_offset($clock)}] $inputs
+        set_output_delay {*}$outside($clock) -max 8.0 $outputs
     } else {
-        set_input_delay {*}$outside(ch_clk$n) -max 3.0 $inputs
-        set_output_delay {*}$outside(ch_clk$n) -max 3.4 $outputs
+        set_input_delay {*}$outside($clock) -max [expr {3.0 + $input_offset($clock)}] $inputs
+        set_output_delay {*}$outside($clock) -max 3.4 $outputs
     }
-    set_input_delay {*}$outside(ch_clk$n) -min 0.0 $inputs
-    set_output_delay {*}$outside(ch_clk$n) -min 0.0 $outputs
+    set_input_delay {*}$outside($clock) -min 0.0 $inputs
+    set_output_delay {*}$outside($clock) -min [expr {-$output_offset($clock)}] $outputs
 }
 
 # AXI4-Lite
 set inputs [get_ports -filter "direction == input" s_axil_*]
 set outputs [get_ports -filter "direction == output" s_axil_*]
 set budget [expr {$shift ? 8.0 : 8.25}]
-set_input_delay {*}$outside(cfg_clk) -max $budget $inputs
+set_input_delay {*}$outside(cfg_clk) -max [expr {$budget + $input_offset(cfg_clk)}] $inputs
 set_input_delay {*}$outside(cfg_clk) -min 0.0 $inputs
 set_output_delay {*}$outside(cfg_clk) -max $budget $outputs
-set_output_delay {*}$outside(cfg_clk) -min 0.0 $outputs
+set_output_delay {*}$outside(cfg_clk) -min [expr {-$output_offset(cfg_clk)}] $outputs
 
 # AXI4-Stream
 set inputs [get_ports m_axis_tready]
 set outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set budget [expr {$shift ? 8.0 : 3.75}]
-set_input_delay {*}$outside(core_clk) -max $budget $inputs
+set_input_delay {*}$outside(core_clk) -max [expr {$budget + $input_offset(core_clk)}] $inputs
 set_input_delay {*}$outside(core_clk) -min 0.0 $inputs
 set_output_delay {*}$outside(core_clk) -max $budget $outputs
-set_output_delay {*}$outside(core_clk) -min 0.0 $outputs
+set_output_delay {*}$outside(core_clk) -min [expr {-$output_offset(core_clk)}] $outputs
 
 # Scan
 # Every chain stays in one clock domain. Bits [31:0] are the partitions'
@@ -118,15 +132,15 @@ foreach clock [array names period] {
         }
     }
     set budget [expr {$budget_fraction * $period($clock)}]
-    set_input_delay {*}$outside($clock) -max $budget $inputs
+    set_input_delay {*}$outside($clock) -max [expr {$budget + $input_offset($clock)}] $inputs
     set_input_delay {*}$outside($clock) -min 0.0 $inputs
     set_output_delay {*}$outside($clock) -max $budget $outputs
-    set_output_delay {*}$outside($clock) -min 0.0 $outputs
+    set_output_delay {*}$outside($clock) -min [expr {-$output_offset($clock)}] $outputs
 }
 
 set inputs [get_ports {scan_en test_mode}]
 set budget [expr {$budget_fraction * $period(core_clk)}]
-set_input_delay {*}$outside(core_clk) -max $budget $inputs
+set_input_delay {*}$outside(core_clk) -max [expr {$budget + $input_offset(core_clk)}] $inputs
 set_input_delay {*}$outside(core_clk) -min 0.0 $inputs
 
 if {$test_controls eq "free"} {

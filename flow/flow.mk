@@ -39,7 +39,11 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pitcairn_dcr/config.mk WORK_HOME=$(
 channel-floorplan-tcl:
 	$(PYTHON) $(FLOW_DIR)/floorplan.py dcr_channel $(CHANNEL_BUILD)/floorplan
 
+# ORFS reads a copy of the SDC in the results folder after synthesis, so the
+# file that the SDC sources goes beside it
 channel-synth:
+	mkdir -p $(CHANNEL_RESULTS)
+	cp $(PROJECT_ROOT)/constraints/neighbours.tcl $(CHANNEL_RESULTS)/
 	$(CHANNEL_ORFS) synth
 	ln -sfn $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_BUILD)/1_synth.v
 	ln -sfn $(CHANNEL_RESULTS)/1_synth.odb $(CHANNEL_BUILD)/1_synth.odb
@@ -215,6 +219,8 @@ top-floorplan-tcl:
 # given (CHANNEL_VIEWS and TOP_NEEDS empty)
 TOP_NEEDS ?= channel-abstract
 top-synth: $(TOP_NEEDS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(PROJECT_ROOT)/constraints/neighbours.tcl $(TOP_RESULTS)/
 	$(TOP_ORFS) synth
 	ln -sfn $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 	ln -sfn $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/1_synth.odb

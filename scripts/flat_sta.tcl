@@ -259,7 +259,7 @@ proc flat_sta::flat_constraints {mode} {
   variable root
   set folder $::env(FLAT_STA_REPORTS)/constraints
   file mkdir $folder
-  foreach path [glob $root/constraints/pitcairn_dcr_*.sdc] {
+  foreach path [glob $root/constraints/pitcairn_dcr_*.sdc $root/constraints/neighbours.tcl] {
     set channel [open $path]
     set text [read $channel]
     close $channel

@@ -39,6 +39,14 @@ if {![dict size $reference_pins]} {
   error "the constraints picked no reference pin"
 }
 
+# Mean clock arrival at each corner, which the neighbours' offsets count from
+set means {}
+foreach clock [lsort [dict keys $reference_pins]] {
+  foreach corner $corners {
+    dict set means $clock $corner [format %.4f [mean_clock_arrival $clock $corner]]
+  }
+}
+
 # Constraint text
 # The mode's file goes in with every file that it reads by name beside it,
 # less the sign-off's helper and the environment line.
@@ -102,6 +110,20 @@ puts $channel "    if {!\[dict exists \$pins \$clock\]} {"
 puts $channel "        error \"at_mean_arrival: no reference pin for \$clock\""
 puts $channel "    }"
 puts $channel "    return \[list -clock \$clock -reference_pin \[dict get \$pins \$clock\]\]"
+puts $channel "}"
+puts $channel ""
+puts $channel "# Mean arrival of each clock at the routed level's registers, slow and fast"
+puts $channel "proc mean_clock_arrival {clock corner} {"
+puts $channel "    set means {"
+dict for {clock values} $means {
+  puts $channel "        [list $clock $values]"
+}
+puts $channel "    }"
+puts $channel "    set kind \[dict get \$::corner_kinds \$corner\]"
+puts $channel "    if {!\[dict exists \$means \$clock \$kind\]} {"
+puts $channel "        error \"mean_clock_arrival: no \$kind mean for \$clock\""
+puts $channel "    }"
+puts $channel "    return \[dict get \$means \$clock \$kind\]"
 puts $channel "}"
 puts $channel ""
 puts $channel $text
