@@ -293,7 +293,8 @@ block up as follows.
    (``ch + 0x08`` to ``ch + 0x18``) with the echo enables set.
 6. Restart with ``CTRL`` = 0, and poll ``STATUS`` until bit 0 reads 0, within
    40 ``cfg_clk`` cycles. The channel searches from its next full frame, and
-   ``STATUS`` bits 1 and 2 show each echo once it is placed.
+   ``STATUS`` bits 1 and 2 are set for the echoes that the search places, when
+   the search ends and up to one frame before tracking starts.
 
 New settings take steps 4 to 6, and the other channels never pause. A
 template is changed by clearing its echo's enable through steps 4 to 6, writing

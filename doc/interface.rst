@@ -192,7 +192,7 @@ computes, with ``s`` = ``ECHO.ERR_SHIFT``, ``kp`` = ``GAIN.KP`` and ``ki`` =
 
     e     = clamp((late - early) >> s, -32768, 32767)      arithmetic shift
     integ = clamp(integ + e * ki, -8388608, 8388607)       integ is 0 after reset
-    phase = clamp(512 + ((integ + e * kp) >> 14), 0, 1023)
+    phase = clamp(512 + ((integ + e * kp) >> 14), 0, 1023)   arithmetic shift
 
 and ``feN_phaseE`` takes the new value. A pulse that is symmetric about the
 point between samples ``p - 1`` and ``p`` gives ``early = late`` for a
@@ -346,7 +346,8 @@ are ignored. Channel N's registers lie at ``0x100 + 0x20 * N``.
 Reserved bits read as zero and are ignored on writes, and range checks apply
 to the field alone (an ``ACCUM`` write of 0x2008 sets ``FRAMES`` to 8). ``CTRL``
 and the settings registers read back at any time. ``STATUS`` bits [2:1] are 0
-while the channel is stopped or searching. Offset 0x1C of each channel block,
+while the channel is stopped or searching, and are set when the search ends, up
+to one frame before the placement frame. Offset 0x1C of each channel block,
 0x008 to 0x0FF and 0x180 to 0x7FF are outside the map, and all of 0x800 to
 0xFFF is template space. Taps are taken from ``wdata[11:0]``.
 
@@ -385,7 +386,9 @@ Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 The port serves one request at a time. When a read and a write are both waiting,
-the write goes first, so a read always sees every earlier write.
+the write goes first, so a read always sees every earlier write. A write is
+waiting from the first cycle in which ``awvalid`` or ``wvalid`` is high, and the
+port then waits for its other half.
 
 - A template write to an enabled echo is answered SLVERR, whether or not the
   echo is placed, and its correlations are unchanged. A template is complete
