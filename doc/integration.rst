@@ -95,8 +95,11 @@ the larger uncertainty of ``cfg_clk``. In ``shift`` every clock runs at
 nothing but the ten reset synchronizers, over a route bounded at 7.5 ns from
 the pin. It must be low for at least 60 ns (four ``cfg_clk`` cycles), and the
 clocks must run while it is low and afterwards, because each domain is
-released by three stages of its own clock. Every domain is out of reset
-within four cycles of its own clock after ``rst_n`` rises.
+released by three stages of its own clock. Every domain but the partitions
+is out of reset within four cycles of its own clock after ``rst_n`` rises.
+A partition goes through its stop controller's restart sequence and takes
+its first pair at the 11th or 12th edge of ``ch_clkN`` (interface document,
+Frames and samples).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -306,7 +309,7 @@ unless the channel is stopped, and a template write to a running channel's
 enabled echo or to a channel that is not running. Firmware therefore waits
 for ``STOPPED`` to follow each ``CTRL`` write before the next one. While a
 channel is stopped its partition is held in reset with its clock gated, both
-phase commands are 512 and it sends no records.
+phase commands are 512 and it starts no records.
 
 Supply
 ------

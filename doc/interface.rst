@@ -29,8 +29,9 @@ Clocks and reset
 
 ``rst_n`` must be held low for at least 4 cycles of ``cfg_clk`` (60 ns). That
 length covers the three-stage synchronizer of the slowest clock plus one cycle
-of margin. Every domain is released within 4 cycles of its own clock after
-``rst_n`` rises.
+of margin. Every domain but the channel partitions is released within 4 cycles
+of its own clock after ``rst_n`` rises. A partition is released later, through
+the restart sequence (see Frames and samples).
 
 Ports
 -----
@@ -101,11 +102,13 @@ Frames and samples
 
 The first pair after ``feN_frame`` is pair 0 of a frame, and sample ``n`` of a
 frame is the even sample of pair ``n/2`` when ``n`` is even and the odd sample
-otherwise. After any reset of the channel, samples are ignored until the first
-``feN_frame``. That frame is the channel's frame 0, and the frame number then
-counts frames modulo 65,536. The front-end must send ``feN_frame`` every 1,336
-pairs. Other spacings are outside this specification; the frame counter then
-simply restarts at each marker.
+otherwise. After a restart or a chip reset the channel's partition takes its
+first pair at the 11th or 12th rising edge of ``ch_clkN`` after the write's
+response or the rise of ``rst_n``. Samples are ignored until the first
+``feN_frame`` from then on, which starts the channel's frame 0, and the frame
+number then counts frames modulo 65,536. The front-end must send ``feN_frame``
+every 1,336 pairs. Other spacings are outside this specification; the frame
+counter then simply restarts at each marker.
 
 Operation
 ---------
@@ -135,17 +138,23 @@ frame 12, and sends its first bin records after frame 15 with ``A`` = 4.
 Stop and restart
 ~~~~~~~~~~~~~~~~
 
-Writing ``CTRL.STOP`` = 1 stops a channel. The channel finishes its open window
-pass, its tracking record and a bin record in progress, its crossings drain,
-its clock gate closes and its partition is held in reset. ``STATUS.STOPPED``
-then reads 1. A frame in which the stop kept a window pass from starting sends
-no tracking record. A stop finishes within 1,500 cycles of ``ch_clkN`` plus the time
-that the stream is stalled. Writing ``CTRL.STOP`` = 0 restarts it: the gate
-opens, the reset is released after 4 cycles and ``STATUS.STOPPED`` reads 0
-within 40 cycles of ``cfg_clk`` after the write. The coarse search is armed
-again by the write, and the channel starts over from its next full frame, with
-its trackers unplaced, its phase commands at 512 and its bins empty. Templates
-survive a stop. Other channels never pause.
+Writing ``CTRL.STOP`` = 1 stops a channel. Times after a write count from its
+response, the cycle in which ``bvalid`` rises. The channel finishes its open
+window pass, its tracking record and a bin record in progress, its crossings
+drain, its clock gate closes and its partition is held in reset.
+``STATUS.STOPPED`` then reads 1. Up to the last two words of a record that has
+started can still wait at the stream port at that time. They leave, ahead of any
+later record, when the stream takes them. A window pass whose first pair is
+taken by the 3rd rising edge of ``ch_clkN`` after the write still runs, and one
+whose first pair is taken at the 5th edge or later does not start. A frame in
+which the stop kept a window pass from starting sends no tracking record. A stop
+finishes within 1,500 cycles of ``ch_clkN`` plus the time that the stream is
+stalled. Writing ``CTRL.STOP`` = 0 restarts it: the gate opens, the reset is
+released after 4 cycles and ``STATUS.STOPPED`` reads 0 within 40 cycles of
+``cfg_clk`` after the write. The coarse search is armed again by the write, and
+the channel starts over from its next full frame, with its trackers unplaced,
+its phase commands at 512 and its bins empty. Templates survive a stop. Other
+channels never pause.
 
 Templates have no reset. They keep their taps through a stop and through a chip
 reset, as long as the supply stays on, so firmware reloads them only after

@@ -432,9 +432,14 @@ Resets
 
 The chip reset ``rst_n`` is the only reset input. It must be low for at least 4
 cycles of ``cfg_clk`` (60 ns), which covers three synchronizer stages of the
-slowest clock and one cycle of margin, and it resets every domain. Each domain
-then leaves reset on its own clock, so for a few cycles some domains run while
-others are still held. Nothing is lost in that window, because every port that
+slowest clock and one cycle of margin, and it resets every domain. Every domain
+but the partitions then leaves reset within 4 cycles of its own clock, so for a
+few cycles some domains run while others are still held. The chip reset puts
+each stop controller in ``OPEN``, so a partition leaves reset through the
+restart sequence. It takes its first pair at the 11th edge of ``ch_clkN`` after
+``rst_n`` rises (three stages of the ungated synchronizer, the 4 cycles of
+``OPEN`` and three stages of the gated one), or at the 12th when the first stage
+misses the release. Nothing is lost in that window, because every port that
 accepts transfers belongs to a domain in reset until its own release:
 
 - the AXI4-Lite port holds its ready outputs low until ``cfg_clk`` is released,
