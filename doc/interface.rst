@@ -217,13 +217,18 @@ An echo placed at ``p`` has the span start pair ``S = clamp(p/2 - 128, 0,
 bins form 32 groups of 16 (group ``g`` holds bins ``16g`` to ``16g + 15``).
 All groups start together at the placement frame. A group is complete after
 ``A`` frames. Its record is then queued and the group takes no new frames until
-the record has been sent. It starts again, from zero, with the first span after
-that. A record therefore always holds exactly ``A`` consecutive frames, ending
+the record has been sent. It starts again, from zero, with the first span that
+reaches its bins after the record has left the channel, which can be before the
+record reaches the port.
+A record therefore always holds exactly ``A`` consecutive frames, ending
 with the frame named in its header. The first record of every group ends with
-frame ``P + A - 1``, where ``P`` is the placement frame. When one channel alone
-uses a free stream, a group misses at most one frame between two records. When
-several channels read out in the same frames, the shared stream needs several
-frames for all of their records, and the groups served last miss more.
+frame ``P + A - 1``, where ``P`` is the placement frame. On a free stream
+(``m_axis_tready`` high) no group misses a frame. A stream slower than the
+records cannot take them all. Each channel then serves its complete groups in
+echo and group order, so the groups served last (echo 1's higher-numbered
+groups) wait while the others keep their rate, and their wait has no bound. For
+example, four channels tracking both echoes with ``A`` = 4 send 1,120 words per
+frame (8 + 16 x 17 each), and a stream that takes half of the words takes 668.
 
 Records
 -------
@@ -281,11 +286,25 @@ Record order
 
 Within a channel, a tracking record is sent ahead of any bin record that has
 not started. Bin records of one channel go in order of echo and group among the
-groups that are complete. A tracking record that finds the previous one still
-waiting is dropped and counted in word 7 of the next record that is sent. The
-stream takes one whole record at a time from the four channels in round-robin
-order, so records of different channels never interleave. The order between
-channels is otherwise free.
+groups that are complete. Each channel passes its words to the stream through a
+crossing FIFO of 16 words, and a word has left the channel once that FIFO has
+taken it. A tracking record that finds the previous one still waiting is
+dropped and counted in word 7 of the next record that is sent. Word 7 holds the
+count at the time word 6 of its own record leaves the channel, so a record that
+waited also counts the drops made while it waited.
+
+The stream takes one whole record at a time from the four channels in
+round-robin order, so records of different channels never interleave. The order
+between channels is otherwise free. When none of the channel's earlier words
+still wait, a complete record takes part in the round robin within these times:
+
+- a tracking record within 16 cycles of ``ch_clkN`` after the last pair of its
+  frame's last window pass is taken;
+- a tracking record whose frame's last pass ends on pair 1,326 or later is
+  taken with pair 12 of the next frame instead, and takes part within 6 cycles
+  after that pair;
+- a bin record within 10 cycles after the last pair of its echo's span
+  (``S + 255``) in the frame in which its group completes.
 
 Registers
 ---------
