@@ -29,8 +29,9 @@ Clocks and reset
 
 ``rst_n`` must be held low for at least 4 cycles of ``cfg_clk`` (60 ns). That
 length covers the three-stage synchronizer of the slowest clock plus one cycle
-of margin. Every domain is released within 4 cycles of its own clock after
-``rst_n`` rises.
+of margin. Every domain but the channel partitions is released within 4 cycles
+of its own clock after ``rst_n`` rises. A partition is released later, through
+the restart sequence (see Frames and samples).
 
 Ports
 -----
@@ -101,11 +102,13 @@ Frames and samples
 
 The first pair after ``feN_frame`` is pair 0 of a frame, and sample ``n`` of a
 frame is the even sample of pair ``n/2`` when ``n`` is even and the odd sample
-otherwise. After any reset of the channel, samples are ignored until the first
-``feN_frame``. That frame is the channel's frame 0, and the frame number then
-counts frames modulo 65,536. The front-end must send ``feN_frame`` every 1,336
-pairs. Other spacings are outside this specification; the frame counter then
-simply restarts at each marker.
+otherwise. After a restart or a chip reset the channel's partition takes its
+first pair at the 11th or 12th rising edge of ``ch_clkN`` after the write's
+response or the rise of ``rst_n``. Samples are ignored until the first
+``feN_frame`` from then on, which starts the channel's frame 0, and the frame
+number then counts frames modulo 65,536. The front-end must send ``feN_frame``
+every 1,336 pairs. Other spacings are outside this specification; the frame
+counter then simply restarts at each marker.
 
 Operation
 ---------
@@ -135,17 +138,23 @@ frame 12, and sends its first bin records after frame 15 with ``A`` = 4.
 Stop and restart
 ~~~~~~~~~~~~~~~~
 
-Writing ``CTRL.STOP`` = 1 stops a channel. The channel finishes its open window
-pass, its tracking record and a bin record in progress, its crossings drain,
-its clock gate closes and its partition is held in reset. ``STATUS.STOPPED``
-then reads 1. A frame in which the stop kept a window pass from starting sends
-no tracking record. A stop finishes within 1,500 cycles of ``ch_clkN`` plus the time
-that the stream is stalled. Writing ``CTRL.STOP`` = 0 restarts it: the gate
-opens, the reset is released after 4 cycles and ``STATUS.STOPPED`` reads 0
-within 40 cycles of ``cfg_clk`` after the write. The coarse search is armed
-again by the write, and the channel starts over from its next full frame, with
-its trackers unplaced, its phase commands at 512 and its bins empty. Templates
-survive a stop. Other channels never pause.
+Writing ``CTRL.STOP`` = 1 stops a channel. Times after a write count from its
+response, the cycle in which ``bvalid`` rises. The channel finishes its open
+window pass, its tracking record and a bin record in progress, its crossings
+drain, its clock gate closes and its partition is held in reset.
+``STATUS.STOPPED`` then reads 1. Up to the last two words of a record that has
+started can still wait at the stream port at that time. They leave, ahead of any
+later record, when the stream takes them. A window pass whose first pair is
+taken by the 3rd rising edge of ``ch_clkN`` after the write still runs, and one
+whose first pair is taken at the 5th edge or later does not start. A frame in
+which the stop kept a window pass from starting sends no tracking record. A stop
+finishes within 1,500 cycles of ``ch_clkN`` plus the time that the stream is
+stalled. Writing ``CTRL.STOP`` = 0 restarts it: the gate opens, the reset is
+released after 4 cycles and ``STATUS.STOPPED`` reads 0 within 40 cycles of
+``cfg_clk`` after the write. The coarse search is armed again by the write, and
+the channel starts over from its next full frame, with its trackers unplaced,
+its phase commands at 512 and its bins empty. Templates survive a stop. Other
+channels never pause.
 
 Templates have no reset. They keep their taps through a stop and through a chip
 reset, as long as the supply stays on, so firmware reloads them only after
@@ -192,7 +201,7 @@ computes, with ``s`` = ``ECHO.ERR_SHIFT``, ``kp`` = ``GAIN.KP`` and ``ki`` =
 
     e     = clamp((late - early) >> s, -32768, 32767)      arithmetic shift
     integ = clamp(integ + e * ki, -8388608, 8388607)       integ is 0 after reset
-    phase = clamp(512 + ((integ + e * kp) >> 14), 0, 1023)
+    phase = clamp(512 + ((integ + e * kp) >> 14), 0, 1023)   arithmetic shift
 
 and ``feN_phaseE`` takes the new value. A pulse that is symmetric about the
 point between samples ``p - 1`` and ``p`` gives ``early = late`` for a
@@ -208,13 +217,18 @@ An echo placed at ``p`` has the span start pair ``S = clamp(p/2 - 128, 0,
 bins form 32 groups of 16 (group ``g`` holds bins ``16g`` to ``16g + 15``).
 All groups start together at the placement frame. A group is complete after
 ``A`` frames. Its record is then queued and the group takes no new frames until
-the record has been sent. It starts again, from zero, with the first span after
-that. A record therefore always holds exactly ``A`` consecutive frames, ending
+the record has been sent. It starts again, from zero, with the first span that
+reaches its bins after the record has left the channel, which can be before the
+record reaches the port.
+A record therefore always holds exactly ``A`` consecutive frames, ending
 with the frame named in its header. The first record of every group ends with
-frame ``P + A - 1``, where ``P`` is the placement frame. When one channel alone
-uses a free stream, a group misses at most one frame between two records. When
-several channels read out in the same frames, the shared stream needs several
-frames for all of their records, and the groups served last miss more.
+frame ``P + A - 1``, where ``P`` is the placement frame. On a free stream
+(``m_axis_tready`` high) no group misses a frame. A stream slower than the
+records cannot take them all. Each channel then serves its complete groups in
+echo and group order, so the groups served last (echo 1's higher-numbered
+groups) wait while the others keep their rate, and their wait has no bound. For
+example, four channels tracking both echoes with ``A`` = 4 send 1,120 words per
+frame (8 + 16 x 17 each), and a stream that takes half of the words takes 668.
 
 Records
 -------
@@ -272,11 +286,25 @@ Record order
 
 Within a channel, a tracking record is sent ahead of any bin record that has
 not started. Bin records of one channel go in order of echo and group among the
-groups that are complete. A tracking record that finds the previous one still
-waiting is dropped and counted in word 7 of the next record that is sent. The
-stream takes one whole record at a time from the four channels in round-robin
-order, so records of different channels never interleave. The order between
-channels is otherwise free.
+groups that are complete. Each channel passes its words to the stream through a
+crossing FIFO of 16 words, and a word has left the channel once that FIFO has
+taken it. A tracking record that finds the previous one still waiting is
+dropped and counted in word 7 of the next record that is sent. Word 7 holds the
+count at the time word 6 of its own record leaves the channel, so a record that
+waited also counts the drops made while it waited.
+
+The stream takes one whole record at a time from the four channels in
+round-robin order, so records of different channels never interleave. The order
+between channels is otherwise free. When none of the channel's earlier words
+still wait, a complete record takes part in the round robin within these times:
+
+- a tracking record within 16 cycles of ``ch_clkN`` after the last pair of its
+  frame's last window pass is taken;
+- a tracking record whose frame's last pass ends on pair 1,326 or later is
+  taken with pair 12 of the next frame instead, and takes part within 6 cycles
+  after that pair;
+- a bin record within 10 cycles after the last pair of its echo's span
+  (``S + 255``) in the frame in which its group completes.
 
 Registers
 ---------
@@ -346,7 +374,8 @@ are ignored. Channel N's registers lie at ``0x100 + 0x20 * N``.
 Reserved bits read as zero and are ignored on writes, and range checks apply
 to the field alone (an ``ACCUM`` write of 0x2008 sets ``FRAMES`` to 8). ``CTRL``
 and the settings registers read back at any time. ``STATUS`` bits [2:1] are 0
-while the channel is stopped or searching. Offset 0x1C of each channel block,
+while the channel is stopped or searching, and are set when the search ends, up
+to one frame before the placement frame. Offset 0x1C of each channel block,
 0x008 to 0x0FF and 0x180 to 0x7FF are outside the map, and all of 0x800 to
 0xFFF is template space. Taps are taken from ``wdata[11:0]``.
 
@@ -385,7 +414,9 @@ Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 The port serves one request at a time. When a read and a write are both waiting,
-the write goes first, so a read always sees every earlier write.
+the write goes first, so a read always sees every earlier write. A write is
+waiting from the first cycle in which ``awvalid`` or ``wvalid`` is high, and the
+port then waits for its other half.
 
 - A template write to an enabled echo is answered SLVERR, whether or not the
   echo is placed, and its correlations are unchanged. A template is complete
