@@ -2,9 +2,9 @@
 
 # A neighbour's tree is taken to scale between corners like a tree of this
 # kit: 0.5 of its slow delay at the fast corner and 0.7 at typical. A chain of
-# sg13g2_buf_16 gives 0.44 and 0.65 from the kit's Liberty, and the wire makes
-# a real tree slower at fast, so we round up, which asks more hold at the
-# outputs.
+# sg13g2_buf_16 gives 0.44 and 0.65 from the kit's Liberty, and the
+# partition's routed tree 0.48 and 0.67 (channel-eco10). We round up, which
+# asks more hold at the outputs.
 set corner_scale {slow 1.0 typ 0.7 fast 0.5}
 
 # The corner that each scene of the session stands for. Sign-off loads one

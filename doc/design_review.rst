@@ -142,9 +142,14 @@ First review
      - Against an ideal outside clock the phase output misses and the sample
        input fails hold.
      - minor
-     - No change. The neighbours are balanced to the same insertion delay, so
-       port delays count from the mean register arrival.
-     - Sign-off ``sdc`` and ``clocks`` on the ports.
+     - The neighbours are balanced to the insertion limits, 2.7 ns for
+       ``core_clk`` and ``cfg_clk`` and 4.6 ns for ``ch_clkN`` at the slow
+       corner, so their registers are clocked later than ours. Port delays are
+       written against our mean register arrival, and each budget is moved by
+       the difference at each corner: an input's ``-max`` grows by it and an
+       output's ``-min`` falls by it.
+     - Sign-off ``slack``, ``sdc`` and ``clocks`` on the ports, at both
+       corners.
 
 Second review
 -------------
@@ -174,10 +179,12 @@ Second review
        the frames when all channels read out together.
      - serious
      - Each group of 16 bins has its own frame count and starts again with the
-       first span after its own record. Only a group whose record is waiting
-       skips frames.
-     - ``test=workload`` and ``test=stalls``: each group's next record follows
-       within one frame while the stream is free.
+       first span after its own record. The groups' first records are
+       staggered by ``g mod 4``, so a quarter of them fall due in each frame
+       and a free stream carries them before their bins come round again.
+       Only a group whose record waits behind a stalled stream skips frames.
+     - ``test=workload`` and ``test=stalls``: on a free stream each group's
+       next record ends exactly ``A`` frames after its previous one.
    * - S3
      - A tracker can be placed halfway through a template update, since writes
        were allowed while the echo was unplaced.

@@ -135,23 +135,24 @@ with ``channel-eco10``):
      - 0.520 in every channel
 
 Insertion is the latest register or SRAM clock pin, and skew the spread from
-the earliest. The port budgets count from the mean clock arrival at the
-block's own registers, not from the pin, because the neighbours are balanced
-to the same insertion. Sign-off's ``clocks`` check holds the registers at
-the ports within its port skew limit of that mean (``signoff-top-10``). The
-mean itself is printed by the own script and is not in a run record, so it
-is not given here. If a neighbour is clocked later than our mean, the difference is
-taken from the block's setup margin at its inputs, and if earlier, from the
-margin at its outputs. The top's worst setup slack is +0.467 ns at the slow
-corner (``signoff-top-10``), so the DMA side should be balanced to our mean
-``core_clk`` arrival and not simply to the 2.7 ns limit.
+the earliest. The neighbours are taken to be balanced to the limits, so at
+the slow corner their registers are clocked 2.7 ns or 4.6 ns after our clock
+pins, later than our own mean arrival. The port budgets below count from that
+point (see Port timing). A neighbour clocked earlier than the limit takes the
+difference from its own hold margin at our outputs and from our setup margin
+at our inputs.
 
 Port timing
 -----------
 
-Each budget is the delay outside the block, counted from the reference edge
-described above. Minimum delays are zero, so an input may change right at
-the reference edge.
+Each budget is the delay outside the block, counted from the neighbour's
+clock edge, 2.7 ns (``core_clk``, ``cfg_clk``) or 4.6 ns (``ch_clkN``) after
+our clock pin at the slow corner. At the fast and typical corners the
+neighbour's tree is taken to run at 0.5 and 0.7 of that delay. The
+constraints are written against our own mean register arrival, so they add
+the difference to each input's maximum and take it from each output's
+minimum, which the specification gives as zero. An input may therefore change
+right at the neighbour's edge, and an output holds until that edge.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +251,10 @@ budget outside it, counted from its mean register arrival:
      - Outside the partition, max (ns)
      - Reason
    * - ``fe_sample``, ``fe_frame`` in
-     - 3.2
+     - 3.2, plus the front-end's offset
      - the chip's 3.0 ns plus the top's port buffer and the pin-to-pin wire
    * - ``fe_phase0``, ``fe_phase1`` out
-     - 3.6
+     - 3.6, minimum less the front-end's offset
      - the chip's 3.4 ns plus the same
    * - north inputs and outputs (``stop_req``, ``stat_idle``, ``res_*``,
        ``env_*``, ``place_*``, ``tmpl_*``, scan and test pins)
@@ -271,8 +272,11 @@ budget outside it, counted from its mean register arrival:
        leaves 11.0 inside
      - static while the partition is clocked (False path, Timing exception)
 
-In ``shift`` every partition port has 10.5 ns outside it. Minimum delays are
-zero except on ``rst_n``.
+The front-end's offset is how much later than the partition's mean its
+registers are clocked. The partition takes them as 3.4 ns after its clock pin
+at the slow corner (4.6 ns less at least 1.2 ns of top trunk), and the scan
+ports get the same offset. In ``shift`` every partition port has 10.5 ns
+outside it. The other minimum delays are zero except on ``rst_n``.
 
 Reset and channel control
 -------------------------

@@ -129,11 +129,13 @@ channel then goes through these phases:
    frame, updates its phase command, and adds its span into its bins. One
    tracking record is sent per frame.
 4. Each group of 16 bins is sent as a bin record after ``A`` frames
-   (``ACCUM.FRAMES``) and then starts again.
+   (``ACCUM.FRAMES``) and then starts again. The first records of the groups
+   are staggered over four frames (see Span bins).
 
 For example, with ``N`` = 1 a channel restarted in frame 9 of the front-end's
 count has its first full frame in frame 10, searched in frame 10, placed from
-frame 12, and sends its first bin records after frame 15 with ``A`` = 4.
+frame 12, and with ``A`` = 4 sends its first bin records after frames 12, 13,
+14 and 15, a quarter of the groups each time.
 
 Stop and restart
 ~~~~~~~~~~~~~~~~
@@ -215,15 +217,18 @@ An echo placed at ``p`` has the span start pair ``S = clamp(p/2 - 128, 0,
 1080)``. Its 512 bins hold samples ``2S`` to ``2S + 511`` of the frame, bin
 ``j`` for sample ``2S + j``, each summed over ``A`` frames into 24 bits. The
 bins form 32 groups of 16 (group ``g`` holds bins ``16g`` to ``16g + 15``).
-All groups start together at the placement frame. A group is complete after
-``A`` frames. Its record is then queued and the group takes no new frames until
-the record has been sent. It starts again, from zero, with the first span that
-reaches its bins after the record has left the channel, which can be before the
-record reaches the port.
-A record therefore always holds exactly ``A`` consecutive frames, ending
-with the frame named in its header. The first record of every group ends with
-frame ``P + A - 1``, where ``P`` is the placement frame. On a free stream
-(``m_axis_tready`` high) no group misses a frame. A stream slower than the
+Every group starts at the placement frame ``P``. Group ``g`` completes its
+first record after ``A - (g mod 4)`` frames, with frame ``P + A - 1 - (g mod
+4)``, and every later record after ``A`` frames. So a quarter of the groups
+complete in each frame and their records spread over the stream. A complete
+group's record is queued and the group takes no new frames until the record
+has left the channel. It starts again, from zero, with the first span that
+reaches its bins after that, which can be before the record reaches the port.
+A record therefore holds consecutive frames, ending with the frame named in
+its header. For example, with ``A`` = 4 the first records of groups 0, 1, 2
+and 3 hold frames ``P`` to ``P + 3``, ``P + 2``, ``P + 1`` and ``P``. On a free
+stream (``m_axis_tready`` high) no group misses a frame, so each record ends
+exactly ``A`` frames after the group's previous one. A stream slower than the
 records cannot take them all. Each channel then serves its complete groups in
 echo and group order, so the groups served last (echo 1's higher-numbered
 groups) wait while the others keep their rate, and their wait has no bound. For

@@ -703,6 +703,30 @@ every asynchronous path, so they keep one as well.
      - static whenever the partition's clock runs; a restart takes over 50 ns
        before the gate opens
 
+Port delays are written against the mean clock arrival at our own
+registers, but the front-end, DMA and host neighbours are balanced to the
+insertion limits. At the slow corner their registers are clocked 2.7 ns
+(``core_clk``, ``cfg_clk``) or 4.6 ns (``ch_clkN``) after the chip's clock
+pins, later than our mean, so each budget counts from that point. An input's
+maximum delay grows by the difference and an output's minimum falls by it,
+while an input's minimum and an output's maximum keep the specification's
+figures. At the fast and typical corners we take a neighbour's tree to run at
+0.5 and 0.7 of its slow delay. The kit's buffer chains give 0.44 and 0.65,
+and the partition's routed tree 0.48 and 0.67 (``channel-eco10``), so the
+rounded figures ask for more hold at the outputs. For example, if our mean
+``core_clk`` arrival is 2.2 ns at the slow corner and 1.0 ns at the fast one,
+``m_axis_tready`` gets at most 3.75 + 0.5 ns and ``m_axis_tdata`` a minimum
+of -(1.35 - 1.0) = -0.35 ns. The flow loads both corners in one session, where an SDC value
+cannot differ by corner, so it gives inputs the slow corner's difference and
+outputs the fast corner's, each where its check binds. Sign-off reads each
+corner alone and gets that corner's figure.
+
+The partition's north-edge ports face the top's own ``ch_clkN`` registers,
+which the top balances to the partition's mean, and need no such shift. Its
+south and scan ports face the chip's neighbours through at least 1.2 ns of
+top trunk to the partition's clock pin, so at the slow corner those
+neighbours are clocked up to 3.4 ns after that pin.
+
 The partition's port budgets follow from the top's:
 
 .. list-table::
@@ -712,11 +736,11 @@ The partition's port budgets follow from the top's:
      - Budget (ns)
      - Derivation
    * - ``fe_sample``, ``fe_frame``
-     - input 3.2
+     - input 3.2, plus the difference to 3.4 ns after the pin
      - the top's 3.0 plus 0.2 for the port buffer and the short wire to the
        partition pin
    * - ``fe_phase0``, ``fe_phase1``
-     - output 3.6
+     - output 3.6, minimum less the same difference
      - the top's 3.4 plus the same 0.2
    * - North-edge ports
      - 4.0 in and out
