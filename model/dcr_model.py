@@ -16,7 +16,7 @@ from .registers import (
 
 __all__ = [
     "FRAME_PAIRS", "FRAME_SAMPLES", "TAPS", "BINS", "GROUPS", "SPAN_BINS", "GROUP_BINS",
-    "FRAME_MODULUS", "PHASE_RESET", "OKAY", "SLVERR", "DECERR",
+    "FRAME_MODULUS", "PHASE_RESET", "STAGGER", "OKAY", "SLVERR", "DECERR",
     "Settings", "Placement", "LoopFilter", "FrameResult", "ChannelModel", "RegisterModel",
     "decode", "envelope", "profile_sum", "local_maxima", "find_peaks", "search",
     "window", "span_start", "correlate", "tracking_record", "with_channel",
@@ -30,6 +30,7 @@ BINS = 167
 GROUPS = 32
 SPAN_BINS = 512
 GROUP_BINS = 16
+STAGGER = 4
 ENVELOPE_SAMPLES = 16
 FRAME_MODULUS = 65536
 PHASE_RESET = 512
@@ -286,25 +287,38 @@ class ChannelModel:
         """Latest frame index so far that carries this 16-bit frame number."""
         return self.index - (self.index - frame_number) % FRAME_MODULUS
 
+    def first_record_end(self, group):
+        """Index of the last frame of a group's first record after the placement."""
+        return self.placement_index + self.settings.accum - 1 - group % STAGGER
+
     def complete_groups(self, frame_number):
         """(echo, group) pairs complete at the end of a frame when every record
-        leaves before its group's next span, so each group completes every A frames."""
+        leaves before its group's next span. Group g first completes after
+        A - (g mod 4) frames and then every A frames."""
         if self.placement_index is None:
             return []
         index = self.resolve(frame_number)
-        age = index - self.placement_index + 1
-        if age <= 0 or age % self.settings.accum:
-            return []
-        return [(echo, group) for echo in range(2) if self.placement.placed(echo)
-                for group in range(GROUPS)]
+        accum = self.settings.accum
+        groups = [group for group in range(GROUPS)
+                  if index >= self.first_record_end(group)
+                  and (index - self.first_record_end(group)) % accum == 0]
+        return [(echo, group) for echo in range(2) if self.placement.placed(echo) for group in groups]
+
+    def record_frames(self, group, last):
+        """First and last frame index of a group's record ending with frame index last."""
+        first_end = self.first_record_end(group)
+        if last < first_end:
+            raise ValueError(f"group {group} has no record ending before frame {first_end}")
+        if last == first_end:
+            return self.placement_index, last
+        if last < first_end + self.settings.accum:
+            raise ValueError(f"a record of group {group} ending with frame {last} overlaps its first one")
+        return last - self.settings.accum + 1, last
 
     def expected_bin_record(self, echo, group, last_frame):
         if not self.placement or not self.placement.placed(echo):
             raise ValueError(f"echo {echo} is not placed")
-        last = self.resolve(last_frame)
-        first = last - self.settings.accum + 1
-        if first < self.placement_index:
-            raise ValueError(f"frame {first} is before the placement frame {self.placement_index}")
+        first, last = self.record_frames(group, self.resolve(last_frame))
         if first <= self.index - self.history:
             raise ValueError(f"frame {first} is no longer held, raise history")
 

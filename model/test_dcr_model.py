@@ -10,6 +10,7 @@ from model.dcr_model import (
     FRAME_SAMPLES,
     GROUPS,
     OKAY,
+    STAGGER,
     SLVERR,
     ChannelModel,
     LoopFilter,
@@ -245,8 +246,24 @@ class ChannelTest(unittest.TestCase):
         self.assertEqual([r.searched for r in results[:3]], [True, False, False])
         self.assertEqual([r.index for r in results if r.placement], [2])
         self.assertEqual([r.frame_number for r in results if r.tracking], list(range(2, 10)))
-        self.assertEqual([r.index for r in results if r.complete], [5, 9])
-        self.assertEqual(results[5].complete, [(0, g) for g in range(GROUPS)])
+        self.assertEqual([r.index for r in results if r.complete], list(range(2, 10)))
+        self.assertEqual(results[2].complete, [(0, g) for g in range(3, GROUPS, 4)])
+        self.assertEqual(results[5].complete, [(0, g) for g in range(0, GROUPS, 4)])
+        self.assertEqual(results[9].complete, results[5].complete)
+
+    def test_staggered_groups(self):
+        for accum in (4, 5, 7):
+            channel = ChannelModel(settings(echo_en=3, accum=accum), [TEMPLATE, TEMPLATE])
+            samples = pulse_frame(968)
+            results = [channel.step(samples) for _ in range(3 + 4 * accum)]
+            ends = {g: [r.index for r in results if (0, g) in r.complete] for g in range(GROUPS)}
+            for group in range(GROUPS):
+                first = 2 + accum - 1 - group % STAGGER
+                self.assertEqual(ends[group][0], first, (accum, group))
+                self.assertEqual(ends[group], list(range(first, len(results), accum)), (accum, group))
+            if accum == 4:
+                for result in results[2:]:
+                    self.assertEqual(len(result.complete), GROUPS // 4)
 
     def test_search_repeats_after_gap(self):
         channel = ChannelModel(settings(echo_en=1, search_frames=3), [TEMPLATE, TEMPLATE])
@@ -275,11 +292,18 @@ class ChannelTest(unittest.TestCase):
             self.assertEqual(words, [value & 0xFFFFFFFF for value in expected])
         numbered = dict(enumerate(frames))
         for echo, position in ((0, 24), (1, 2664)):
-            for group in (0, 31):
-                self.assertEqual(channel.expected_bin_record(echo, group, 5),
-                                 bin_record(numbered, echo, position, group, 5, 4))
-                self.assertEqual(channel.expected_bin_record(echo, group, 7),
-                                 bin_record(numbered, echo, position, group, 7, 4))
+            for group in (0, 1, 30, 31):
+                held = 4 - group % 4
+                last = 2 + held - 1
+                self.assertEqual(channel.expected_bin_record(echo, group, last),
+                                 bin_record(numbered, echo, position, group, last, held))
+            self.assertEqual(channel.expected_bin_record(echo, 31, 6),
+                             bin_record(numbered, echo, position, 31, 6, 4))
+            self.assertEqual(channel.expected_bin_record(echo, 30, 7),
+                             bin_record(numbered, echo, position, 30, 7, 4))
+            for group, last in ((0, 4), (0, 7), (31, 5), (1, 5)):
+                with self.assertRaises(ValueError):
+                    channel.expected_bin_record(echo, group, last)
 
     def test_frame_time(self):
         generator = random.Random(4)
