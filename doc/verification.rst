@@ -83,9 +83,9 @@ cycles that a restart may take.
    * - Phase ports
      - After the last pair of a window pass (pair ``W + d + 31``) is taken, ``feN_phaseE`` takes the model's value within 11 cycles and does not change otherwise. Before placement, after a restart and after any reset it is 512.
    * - Bin records
-     - The 16 bins equal the sums of the stimulus over samples ``2S + 16g`` onwards of frames ``F - A + 1`` to ``F``. A group's first record ends with frame ``P + A - 1``, where ``P`` is the placement frame, and later ones never overlap. With a free stream a group misses at most one frame between records. A lower echo and group that completed earlier in the same frame goes first.
+     - The 16 bins equal the sums of the stimulus over samples ``2S + 16g`` onwards of the record's frames. Group ``g``'s first record holds frames ``P`` to ``P + A - 1 - (g mod 4)``, where ``P`` is the placement frame, and each later one holds the ``A`` frames up to the one in its header and never overlaps the previous one. With a free stream every later record ends exactly ``A`` frames after the group's previous one, and one that ends later fails as a skipped frame. A lower echo and group that completed earlier in the same frame goes first.
    * - Bin progress
-     - Every group of every placed echo keeps sending while the stream is free. When one channel alone places echoes, the record ending with frame ``F`` (``P + A - 1`` for the first, the previous record's frame plus ``A + 1`` after that) must have arrived by pair 0 of frame ``F + 3``. When several channels place echoes, or in a run with stalls, the next record must end by ``A`` frames after the previous one's frame or its arrival, whichever is later, and arrive within 5 frames, counted only over frames without a stalled ``tready``. At a stop and at the end of a run without stalls, every group has sent at least ``(n + 1) / (A + 1) - 1`` records (rounded down), where ``n`` counts the frames from ``P`` to two frames before the stop or three before the end.
+     - Every group of every placed echo keeps sending. With a free stream the record ending with frame ``F`` (``P + A - 1 - (g mod 4)`` for the first, the previous record's frame plus ``A`` after that) must have arrived by pair 0 of frame ``F + 3``, however many channels place echoes. In a run with stalls the next record must end by ``A`` frames after the previous one's frame or its arrival, whichever is later, and arrive within 5 frames, counted only over frames without a stalled ``tready``. At a stop and at the end of a run without stalls, every group has sent at least ``(n + 1) / (A + 1) - 1`` records (rounded down), where ``n`` counts the frames from ``P`` to two frames before the stop or three before the end.
    * - Stream
      - Records are 8 or 17 words with ``tlast`` on the last one, the header type is 0 or 1, and data holds while ``tready`` is low. ``tvalid`` is low during reset.
    * - Registers

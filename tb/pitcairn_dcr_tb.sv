@@ -9,7 +9,8 @@ module pitcairn_dcr_tb;
 
   // Bin record progress, in channel frames
   localparam int BIN_LAG = 3;
-  localparam int BIN_LAG_SHARED = 5;
+  localparam int BIN_LAG_STALLED = 5;
+  localparam int STAGGER = 4;
   localparam int BIN_MARGIN = 1;
   localparam int RESTART_MIN_EDGES = 11;
 
@@ -321,12 +322,13 @@ module pitcairn_dcr_tb;
   // Error reporting
 
   int unsigned errors = 0;
+  int unsigned error_limit = 30;
   bit          debug = 0;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 30) $display("ERROR %0t ns: %s", $realtime, text);
-    if (errors == 30) $display("ERROR further errors not printed");
+    if (errors <= error_limit) $display("ERROR %0t ns: %s", $realtime, text);
+    if (errors == error_limit) $display("ERROR further errors not printed");
   endtask
 
   function automatic int total_errors();
@@ -733,34 +735,27 @@ module pitcairn_dcr_tb;
     if (code == 2 && difference >= 0) fail($sformatf("ch%0d frame %0d: late - early = %0d, expected < 0", channel, frame, difference));
   endtask
 
-  // Every group of a placed echo must keep sending. With one channel on a free stream the next record
-  // ends at most one frame late. Where the stream is shared or has stalled, a record only has to follow
-  // the previous one's departure within A frames, and arrive within a few frames of free stream.
+  // Every group of a placed echo must keep sending. On a free stream each record ends exactly A frames
+  // after the previous one. Where the stream has stalled, a record only has to follow the previous one's
+  // departure within A frames, and arrive within a few frames of free stream.
   int max_bin_lag = 0;
 
-  function automatic int bin_due(input int segment, input int echo, input int group, input int placement, input bit shared);
+  function automatic int first_bin_end(input int segment, input int group, input int placement);
+    return placement + seg_accum(segment) - 1 - group % STAGGER;
+  endfunction
+
+  function automatic int bin_due(input int segment, input int echo, input int group, input int placement, input bit free);
     int last;
     int after_arrival;
     last = seg_bin_last[segment][echo][group];
-    if (last < 0) return placement + seg_accum(segment) - 1;
-    if (!shared) return last + seg_accum(segment) + 1;
+    if (last < 0) return first_bin_end(segment, group, placement);
+    if (free) return last + seg_accum(segment);
     after_arrival = seg_bin_arrival[segment][echo][group] + seg_accum(segment);
     return (after_arrival > last + seg_accum(segment)) ? after_arrival : last + seg_accum(segment);
   endfunction
 
-  // Channels whose current run places an echo, and so may read out bins
-  function automatic int placing_channels();
-    int count;
-    count = 0;
-    for (int c = 0; c < 4; c++) begin
-      if (current_segment[c] < 0 || channel_state[c] != S_RUNNING || seg_aborted[current_segment[c]]) continue;
-      if (seg_choice[current_segment[c]] < 0 || first_record_frame(current_segment[c], seg_choice[current_segment[c]]) >= 0) count++;
-    end
-    return count;
-  endfunction
-
   task automatic check_bin_progress(input int channel, input int frame);
-    bit shared;
+    bit free;
     int segment;
     int candidate;
     int placement;
@@ -774,14 +769,14 @@ module pitcairn_dcr_tb;
     placement = first_record_frame(segment, candidate);
     if (placement < 0) return;
     now_frame = frame - seg_g0[segment];
-    shared = !run_flags[F_STRICT] || placing_channels() > 1;
-    lag = shared ? BIN_LAG_SHARED : BIN_LAG;
-    if (!run_flags[F_STRICT] && frame_stall_mark[channel][(frame - BIN_LAG_SHARED + 16) % 16] != stall_cycles) return;
+    free = run_flags[F_STRICT];
+    lag = free ? BIN_LAG : BIN_LAG_STALLED;
+    if (!free && frame_stall_mark[channel][(frame - BIN_LAG_STALLED + 16) % 16] != stall_cycles) return;
     for (int e = 0; e < 2; e++) begin
       if (!echo_placed(segment, candidate, placement, e)) continue;
       for (int g = 0; g < 32; g++) begin
         if (seg_bin_late[segment][e][g]) continue;
-        due = bin_due(segment, e, g, placement, shared);
+        due = bin_due(segment, e, g, placement, free);
         if (due + 1 >= seg_frames[segment] || now_frame < due + lag) continue;
         fail($sformatf("ch%0d echo %0d group %0d: no bin record ending by frame %0d (%0d records so far), channel in frame %0d",
                        channel, e, g, due, seg_bin_count[segment][e][g], now_frame));
@@ -824,6 +819,7 @@ module pitcairn_dcr_tb;
     int last_frame;
     int accum;
     int first_frame;
+    int first_end;
     int start;
     int placement;
     int key;
@@ -849,7 +845,8 @@ module pitcairn_dcr_tb;
     candidate = seg_choice[segment];
     accum = seg_accum(segment);
     placement = first_record_frame(segment, candidate);
-    first_frame = last_frame - accum + 1;
+    first_end = first_bin_end(segment, group, placement);
+    first_frame = (seg_bin_last[segment][echo][group] < 0) ? placement : last_frame - accum + 1;
 
     if (placement < 0 || first_frame < placement || last_frame >= seg_frames[segment]) begin
       fail($sformatf("ch%0d: bin record echo %0d group %0d frames %0d..%0d outside the run (placed at %0d)",
@@ -866,18 +863,19 @@ module pitcairn_dcr_tb;
 
     // Group timing
     if (seg_bin_last[segment][echo][group] < 0) begin
-      if (last_frame != placement + accum - 1) begin
-        fail($sformatf("ch%0d echo %0d group %0d: first record ends at frame %0d, expected %0d",
-                       channel, echo, group, last_frame, placement + accum - 1));
+      if (last_frame != first_end) begin
+        fail($sformatf("ch%0d echo %0d group %0d: first record ends at frame %0d, expected %0d (placed at %0d)",
+                       channel, echo, group, last_frame, first_end, placement));
       end
     end else begin
       if (last_frame < seg_bin_last[segment][echo][group] + accum) begin
         fail($sformatf("ch%0d echo %0d group %0d: frames overlap (%0d after %0d)", channel, echo, group, last_frame,
                        seg_bin_last[segment][echo][group]));
       end
-      if (run_flags[F_STRICT] && last_frame > seg_bin_last[segment][echo][group] + accum + 1) begin
-        fail($sformatf("ch%0d echo %0d group %0d: record ends at frame %0d, previous at %0d, more than one frame missed",
-                       channel, echo, group, last_frame, seg_bin_last[segment][echo][group]));
+      if (run_flags[F_STRICT] && last_frame > seg_bin_last[segment][echo][group] + accum) begin
+        fail($sformatf("ch%0d echo %0d group %0d: skipped %0d frame(s), record ends at frame %0d, previous at %0d",
+                       channel, echo, group, last_frame - seg_bin_last[segment][echo][group] - accum, last_frame,
+                       seg_bin_last[segment][echo][group]));
       end
     end
     seg_bin_last[segment][echo][group] = last_frame;
@@ -1712,6 +1710,7 @@ module pitcairn_dcr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.5;
     debug = $test$plusargs("debug");
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 30;
     for (int i = 0; i < CASE_WORDS; i++) case_mem[i] = 32'hFFFF_FFFF;
     $readmemh({"tests/cases/", test_name, ".hex"}, case_mem);
     if (case_mem[H_MAGIC] != CASE_MAGIC) begin
@@ -1834,7 +1833,7 @@ module pitcairn_dcr_tb;
         $display("BENCH FAIL (watchdog)");
         $finish;
       end
-      if (total_errors() >= 30) begin
+      if (total_errors() >= error_limit) begin
         $display("FIGURE cycles %0d", core_cycle);
         $display("BENCH FAIL (stopped after %0d errors)", total_errors());
         $finish;
