@@ -100,8 +100,12 @@ last pair of the pass into the input register to the edge after which
 Runs
 ----
 
-Each run ends with ``BENCH PASS`` only if nothing failed, prints ``FIGURE
-cycles`` and stays under 40,000 core cycles.
+Each run ends with ``BENCH PASS`` only if nothing failed and prints ``FIGURE
+cycles``. Every run but ``readout`` stays under 40,000 core cycles.
+``readout`` takes 69,072, because sign-off allows twelve runs and each of its
+three parts needs 16 frames after placement. A run stops after 30 errors, or
+after the number given with ``+error_limit``, which helps when a fault shows in
+many groups at once.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +146,9 @@ cycles`` and stays under 40,000 core cycles.
    * - ``aborts``
      - Every channel restarted eight times with echo 0 enabled and ``N`` = 1, and each run stopped while its profile is scanned. The stop write's handshake comes 162 to 193 ``cfg_clk`` cycles after the marker that ends the searched frame, one offset per stop. The search writes its placement about 178 cycles after that marker, so the stop request reaches the core before the placement write, on its edge and after it. Then a run to the end
      - Each stop write lands on its planned cycle, ``STATUS`` reads 1 with no placed bit once stopped, no tracking record or phase change comes before the placement frame of the next run, and the last run matches the model from its first full frame
+   * - ``readout``
+     - Both echoes, A = 4 and a free stream throughout, with the markers of all channels in step. First channel 3 alone after the power-on reset, with both its templates loaded and the other channels' echoes disabled, ``DITHER`` 5, ``ERR_SHIFT`` 9, ``KP`` 16, ``KI`` 4, ``N`` = 1, ``DISTANCE`` 8, threshold 64 and two pulses that the search places at ``p`` = 616 and 792, stopped 17 frames after placement. Then all four channels restarted in one frame. Channel 1 is stopped two frames after placement and restarted while the other three run, and the run ends 17 frames after its placement
+     - Every group's first record ends with frame ``P + A - 1 - (g mod 4)``, every later one exactly ``A`` frames after the previous one, and no group is overdue. The generator stops if channel 3's search would place anything but 616 and 792
 
 Case files
 ----------
@@ -216,8 +223,9 @@ reads 1 for at least 11 channel cycles after a restart write) cannot fail with
 this AXI4-Lite master, whose first status read completes 14 channel cycles
 after the write, so a restart that is too short passes. The end-of-run count
 of bin records asks for nothing in runs of 10 frames or fewer after placement,
-which covers every run today. Bin-record progress is held by the per-frame
-progress check instead, which does fail on the mutants that stop bin records.
+which leaves only ``readout``, and it has not failed there. Bin-record progress
+is held by the per-frame progress check instead, which does fail on the mutants
+that stop bin records.
 
 Mutants that survive
 --------------------

@@ -29,7 +29,7 @@ NO_RECORD = 0xFFFFFFFF
 HEADER_WORDS = 40
 
 # Run kinds
-WORKLOAD, ACCEPTANCE, RESET, REGISTERS, TEMPLATES, STALLS, TRACKING, RESTARTS, SEARCH, MAXIMA, ABORTS = range(1, 12)
+WORKLOAD, ACCEPTANCE, RESET, REGISTERS, TEMPLATES, STALLS, TRACKING, RESTARTS, SEARCH, MAXIMA, ABORTS, READOUT = range(1, 13)
 
 # Flags
 STRICT = 1
@@ -824,6 +824,55 @@ def aborts():
     return case
 
 
+def readout():
+    case = Case("readout", READOUT, 0xC00C, STRICT)
+    case.offset = [400] * 4
+    case.phase_ps = [300, 1100, 1900, 2700]
+    for channel in range(3):
+        two_echo_scene(case, channel, 0, 1000)
+
+    # Channel 3 alone after the chip reset, with two pulses that the search places at 616 and 792
+    case.template(3, 0, GAUSSIAN)
+    case.template(3, 1, NOISY)
+    case.event(EV_STOP, 3)
+    alone = settings_words(echo_en=3, dither=5, err_shift=9, kp=16, ki=4, accum=4, search_frames=1, distance=8,
+                           threshold=64)
+    time = 100 + 2 * 64 * TAP_WRITE + IDLE_STOP
+    time, segment = case.cycle(3, time, alone, 19, scene=[(616, 1200, 0), (792, 800, 0)])
+    peaks = find_peaks(search_profile(case, 3, segment), 64, 8)
+    if peaks != [38, 49]:
+        raise ValueError(f"readout: channel 3 places bins {peaks}, not 38 and 49")
+    alone_first = case.segments[segment]["g0"]
+
+    # The other channels load their templates while channel 3 runs, with both echoes still disabled
+    for channel in range(3):
+        for echo in range(2):
+            case.template(channel, echo, NOISY if (channel + echo) % 2 else GAUSSIAN, frame=alone_first + 1, pair=100)
+        case.event(EV_STOP, channel)
+
+    # All four restarted in one frame, then channel 1 restarted while the others run
+    restart_frame = case.position(3, time + 7 * REGISTER_ACCESS)[0] + 1
+    placement = restart_frame + 1 + 2
+    second_stop = placement + 2
+    late_restart, late_pair = case.restart_point(1, case.core_time(1, second_stop, 300) + BUSY_STOP + 7 * REGISTER_ACCESS)
+    end = case.core_time(1, late_restart + 1 + 2 + 17, 0)
+    last_frame = case.position(0, end)[0]
+    two_echo_scene(case, 3, restart_frame + 1, 1000)
+    together = []
+    for channel in range(4):
+        frames = second_stop - restart_frame + 1 if channel == 1 else last_frame - restart_frame + 2
+        together.append(case.segment(channel, restart_frame + 1, frames, random_settings(case.random, accum=4)))
+    late = case.segment(1, late_restart + 1, last_frame - late_restart + 2, random_settings(case.random, accum=4))
+
+    for channel in range(4):
+        case.event(EV_SETTINGS, channel, a0=together[channel])
+        case.event(EV_RESTART, channel, restart_frame, 100, 100 + RESTART_WINDOW, together[channel])
+    case.event(EV_STOP, 1, second_stop, 300, 300)
+    case.event(EV_SETTINGS, 1, a0=late)
+    case.event(EV_RESTART, 1, late_restart, late_pair, late_pair + RESTART_WINDOW, late)
+    case.end = end
+    return case
+
 RUNS = {
     "workload": workload,
     "acceptance": acceptance,
@@ -836,6 +885,7 @@ RUNS = {
     "search": search,
     "maxima": maxima,
     "aborts": aborts,
+    "readout": readout,
 }
 
 

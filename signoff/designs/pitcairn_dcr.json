@@ -88,7 +88,8 @@
       "+test=restarts",
       "+test=search",
       "+test=maxima",
-      "+test=aborts"
+      "+test=aborts",
+      "+test=readout"
     ]
   },
   "spec": "doc/interface.rst",
