@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CORES ?= 8
 LEVELS := dcr_channel pitcairn_dcr
 
-.PHONY: all test ci model cases bench xcheck early signoff own-checks clean
+.PHONY: all test ci model cases bench xcheck template-reset early signoff own-checks clean
 
 all: signoff
 
@@ -13,7 +13,7 @@ all: signoff
 test: ci
 
 # The top's mutants are drawn over every module, the partition's included.
-ci: model xcheck
+ci: model xcheck template-reset
 	$(SIGNOFF) run signoff/pitcairn_dcr.toml --only lock,design,bench,mutants,coverage -j $(CORES) --out build/ci/pitcairn_dcr
 	$(SIGNOFF) run signoff/dcr_channel.toml --only lock,design,bench,coverage -j $(CORES) --out build/ci/dcr_channel
 	$(MAKE) ci-flow
@@ -40,6 +40,18 @@ xcheck:
 	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 	vvp -n build/x_after_reset.vvp
+
+# Chip reset in the middle of a tap write, with the reset reaching the
+# partition's tap registers at different times
+template-reset:
+	mkdir -p build
+	iverilog -g2012 -o build/template_reset.vvp -s template_reset_tb tests/template_reset_tb.sv \
+	  rtl/dcr_channel_pkg.sv $(filter-out rtl/dcr_channel_pkg.sv,$(wildcard rtl/*.sv)) \
+	  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+	vvp -n build/template_reset.vvp
 
 # Top netlist with the partition as a black box
 build/early/pitcairn_dcr.v: $(wildcard rtl/*.sv) flow/scripts/synth_top_netlist.tcl

@@ -30,6 +30,8 @@ Testbench
      - Case generator, writes ``tests/cases/*.hex``
    * - ``tests/x_after_reset_tb.sv``
      - Four-state check of the control outputs after reset (Icarus)
+   * - ``tests/template_reset_tb.sv``
+     - Chip reset during a template tap write, at the partition (Icarus)
 
 ``core_clk`` comes from ``+period_ns`` and ``cfg_clk`` is derived from it in
 the same process, so both domains see one edge. The channel clocks run at the
@@ -207,6 +209,38 @@ cycles that no ready, valid, last, phase or scan output is unknown, with
 response data known whenever it is valid. It fails through ``$fatal``::
 
     iverilog -g2012 -o build/x_after_reset.vvp -s x_after_reset_tb tests/x_after_reset_tb.sv rtl/dcr_channel_pkg.sv $(filter-out rtl/dcr_channel_pkg.sv,$(wildcard rtl/*.sv)) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v && vvp -n build/x_after_reset.vvp
+
+Template reset check
+--------------------
+
+Templates must survive a chip reset, so a reset that cuts a tap write may stop
+the write but never redirect it. The partition's reset tree reaches the tap
+registers at different times, which zero-delay simulation does not show, so
+``tests/template_reset_tb.sv`` emulates it on ``dcr_channel`` alone with the
+PDK's cell and SRAM models. It loads both echoes' templates through the
+``tmpl_*`` ports and starts a write of tap 37 of echo 1. In the low phase after
+the edge at which ``template_valid_q`` takes the tap, ``rst_n`` falls while a
+``force`` holds ``template_valid_q``, and in some cases other tap registers, at
+their values until just after the next rising edge. The cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers that clear first
+     - A write of the current RTL would go to
+   * - ``template_echo_q``, ``template_index_q``, ``template_data_q``
+     - tap 0 of echo 0, with 0
+   * - ``template_index_q``, ``template_data_q``
+     - tap 0 of echo 1, with 0
+   * - ``template_index_q``
+     - tap 0 of echo 1, with the new value
+   * - ``template_data_q``
+     - tap 37 of echo 1, with 0
+
+After the reset both stores are read through hierarchical references. Tap 37
+of echo 1 may hold its old or its new value, and any other tap that differs
+from what was loaded fails the check through ``$fatal``. ``make
+template-reset`` runs it, and ``make ci`` runs it before sign-off's checks.
 
 What is not checked
 -------------------
