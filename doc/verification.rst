@@ -227,7 +227,7 @@ their values until just after the next rising edge. The cases are:
    :header-rows: 1
 
    * - Registers that clear first
-     - A write of the current RTL would go to
+     - If they had a reset, a write would go to
    * - ``template_echo_q``, ``template_index_q``, ``template_data_q``
      - tap 0 of echo 0, with 0
    * - ``template_index_q``, ``template_data_q``
