@@ -10,9 +10,11 @@ module pitcairn_dcr_tb;
   // Bin record progress, in channel frames
   localparam int BIN_LAG = 3;
   localparam int BIN_LAG_STALLED = 5;
-  localparam int STAGGER = 4;
   localparam int BIN_MARGIN = 1;
   localparam int RESTART_MIN_EDGES = 11;
+
+  // Groups whose first records end in one frame repeat every STAGGER groups
+  localparam int STAGGER = 4;
 
   // A stop write handshakes this many cfg cycles after the negedge that issues it
   localparam int SWEEP_LEAD = 3;

@@ -155,11 +155,12 @@ Python 3, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Results go to
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model tests, four-state check, lock, design, bench, mutants and coverage, the partition through global placement with its floorplan and scan checks, and `signoff --early` on both levels |
+| `make test` | The CI test: model tests, four-state check, template reset check, lock, design, bench, mutants and coverage, the partition through global placement with its floorplan and scan checks, and `signoff --early` on both levels |
 | `make model` | Unit tests of the reference model |
 | `make cases` | Writes the bench's case files from the model |
 | `make bench` | The bench through `signoff` |
 | `make xcheck` | Icarus four-state check of the control outputs after reset |
+| `make template-reset` | Icarus check that a chip reset during a template tap write changes no other tap |
 | `make -f flow/flow.mk channel-abstract` | Builds the partition to GDS, runs its nine ECO rounds (the last three on sign-off's own extraction), extracts it with `signoff --only parasitics` and writes its views, one corner a session, each from that corner's SPEF |
 | `make -f flow/flow.mk top-final` | Builds the top around the partition's views |
 | `make -f flow/flow.mk top-eco` | The top's ECO round on sign-off's own extraction of the routed top |
