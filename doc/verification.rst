@@ -30,6 +30,8 @@ Testbench
      - Case generator, writes ``tests/cases/*.hex``
    * - ``tests/x_after_reset_tb.sv``
      - Four-state check of the control outputs after reset (Icarus)
+   * - ``tests/template_reset_tb.sv``
+     - Chip reset during a template tap write, at the partition (Icarus)
 
 ``core_clk`` comes from ``+period_ns`` and ``cfg_clk`` is derived from it in
 the same process, so both domains see one edge. The channel clocks run at the
@@ -83,9 +85,9 @@ cycles that a restart may take.
    * - Phase ports
      - After the last pair of a window pass (pair ``W + d + 31``) is taken, ``feN_phaseE`` takes the model's value within 11 cycles and does not change otherwise. Before placement, after a restart and after any reset it is 512.
    * - Bin records
-     - The 16 bins equal the sums of the stimulus over samples ``2S + 16g`` onwards of frames ``F - A + 1`` to ``F``. A group's first record ends with frame ``P + A - 1``, where ``P`` is the placement frame, and later ones never overlap. With a free stream a group misses at most one frame between records. A lower echo and group that completed earlier in the same frame goes first.
+     - The 16 bins equal the sums of the stimulus over samples ``2S + 16g`` onwards of the record's frames. Group ``g``'s first record holds frames ``P`` to ``P + A - 1 - (g mod 4)``, where ``P`` is the placement frame, and each later one holds the ``A`` frames up to the one in its header and never overlaps the previous one. With a free stream every later record ends exactly ``A`` frames after the group's previous one, and one that ends later fails as a skipped frame. A lower echo and group that completed earlier in the same frame goes first.
    * - Bin progress
-     - Every group of every placed echo keeps sending while the stream is free. When one channel alone places echoes, the record ending with frame ``F`` (``P + A - 1`` for the first, the previous record's frame plus ``A + 1`` after that) must have arrived by pair 0 of frame ``F + 3``. When several channels place echoes, or in a run with stalls, the next record must end by ``A`` frames after the previous one's frame or its arrival, whichever is later, and arrive within 5 frames, counted only over frames without a stalled ``tready``. At a stop and at the end of a run without stalls, every group has sent at least ``(n + 1) / (A + 1) - 1`` records (rounded down), where ``n`` counts the frames from ``P`` to two frames before the stop or three before the end.
+     - Every group of every placed echo keeps sending. With a free stream the record ending with frame ``F`` (``P + A - 1 - (g mod 4)`` for the first, the previous record's frame plus ``A`` after that) must have arrived by pair 0 of frame ``F + 3``, however many channels place echoes. In a run with stalls the next record must end by ``A`` frames after the previous one's frame or its arrival, whichever is later, and arrive within 5 frames, counted only over frames without a stalled ``tready``. At a stop and at the end of a run without stalls, every group has sent at least ``(n + 1) / (A + 1) - 1`` records (rounded down), where ``n`` counts the frames from ``P`` to two frames before the stop or three before the end.
    * - Stream
      - Records are 8 or 17 words with ``tlast`` on the last one, the header type is 0 or 1, and data holds while ``tready`` is low. ``tvalid`` is low during reset.
    * - Registers
@@ -100,8 +102,12 @@ last pair of the pass into the input register to the edge after which
 Runs
 ----
 
-Each run ends with ``BENCH PASS`` only if nothing failed, prints ``FIGURE
-cycles`` and stays under 40,000 core cycles.
+Each run ends with ``BENCH PASS`` only if nothing failed and prints ``FIGURE
+cycles``. Every run but ``readout`` stays under 40,000 core cycles.
+``readout`` takes 69,072, because sign-off allows twelve runs and each of its
+three parts needs 16 frames after placement. A run stops after 30 errors, or
+after the number given with ``+error_limit``, which helps when a fault shows in
+many groups at once.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +148,9 @@ cycles`` and stays under 40,000 core cycles.
    * - ``aborts``
      - Every channel restarted eight times with echo 0 enabled and ``N`` = 1, and each run stopped while its profile is scanned. The stop write's handshake comes 162 to 193 ``cfg_clk`` cycles after the marker that ends the searched frame, one offset per stop. The search writes its placement about 178 cycles after that marker, so the stop request reaches the core before the placement write, on its edge and after it. Then a run to the end
      - Each stop write lands on its planned cycle, ``STATUS`` reads 1 with no placed bit once stopped, no tracking record or phase change comes before the placement frame of the next run, and the last run matches the model from its first full frame
+   * - ``readout``
+     - Both echoes, A = 4 and a free stream throughout, with the markers of all channels in step. First channel 3 alone after the power-on reset, with both its templates loaded and the other channels' echoes disabled, ``DITHER`` 5, ``ERR_SHIFT`` 9, ``KP`` 16, ``KI`` 4, ``N`` = 1, ``DISTANCE`` 8, threshold 64 and two pulses that the search places at ``p`` = 616 and 792, stopped 17 frames after placement. Then all four channels restarted in one frame. Channel 1 is stopped two frames after placement and restarted while the other three run, and the run ends 17 frames after its placement
+     - Every group's first record ends with frame ``P + A - 1 - (g mod 4)``, every later one exactly ``A`` frames after the previous one, and no group is overdue. The generator stops if channel 3's search would place anything but 616 and 792
 
 Case files
 ----------
@@ -201,6 +210,38 @@ response data known whenever it is valid. It fails through ``$fatal``::
 
     iverilog -g2012 -o build/x_after_reset.vvp -s x_after_reset_tb tests/x_after_reset_tb.sv rtl/dcr_channel_pkg.sv $(filter-out rtl/dcr_channel_pkg.sv,$(wildcard rtl/*.sv)) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v && vvp -n build/x_after_reset.vvp
 
+Template reset check
+--------------------
+
+Templates must survive a chip reset, so a reset that cuts a tap write may stop
+the write but never redirect it. The partition's reset tree reaches the tap
+registers at different times, which zero-delay simulation does not show, so
+``tests/template_reset_tb.sv`` emulates it on ``dcr_channel`` alone with the
+PDK's cell and SRAM models. It loads both echoes' templates through the
+``tmpl_*`` ports and starts a write of tap 37 of echo 1. In the low phase after
+the edge at which ``template_valid_q`` takes the tap, ``rst_n`` falls while a
+``force`` holds ``template_valid_q``, and in some cases other tap registers, at
+their values until just after the next rising edge. The cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers that clear first
+     - If they had a reset, a write would go to
+   * - ``template_echo_q``, ``template_index_q``, ``template_data_q``
+     - tap 0 of echo 0, with 0
+   * - ``template_index_q``, ``template_data_q``
+     - tap 0 of echo 1, with 0
+   * - ``template_index_q``
+     - tap 0 of echo 1, with the new value
+   * - ``template_data_q``
+     - tap 37 of echo 1, with 0
+
+After the reset both stores are read through hierarchical references. Tap 37
+of echo 1 may hold its old or its new value, and any other tap that differs
+from what was loaded fails the check through ``$fatal``. ``make
+template-reset`` runs it, and ``make ci`` runs it before sign-off's checks.
+
 What is not checked
 -------------------
 
@@ -216,8 +257,9 @@ reads 1 for at least 11 channel cycles after a restart write) cannot fail with
 this AXI4-Lite master, whose first status read completes 14 channel cycles
 after the write, so a restart that is too short passes. The end-of-run count
 of bin records asks for nothing in runs of 10 frames or fewer after placement,
-which covers every run today. Bin-record progress is held by the per-frame
-progress check instead, which does fail on the mutants that stop bin records.
+which leaves only ``readout``, and it has not failed there. Bin-record progress
+is held by the per-frame progress check instead, which does fail on the mutants
+that stop bin records.
 
 Mutants that survive
 --------------------
