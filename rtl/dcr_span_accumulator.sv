@@ -234,11 +234,11 @@ module dcr_span_accumulator
       for (int group = 0; group < GROUP_COUNT; group++) begin
         if (write_valid && write_count && write_group == 5'(group)) begin
           group_fresh[group] <= 1'b0;
-          group_first[group] <= 1'b0;
           group_complete[group] <= count_next == count_target;
         end
         if (release_valid && release_group == 5'(group)) begin
           group_fresh[group] <= 1'b1;
+          group_first[group] <= 1'b0;
           group_complete[group] <= 1'b0;
         end
       end
