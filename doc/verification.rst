@@ -103,9 +103,7 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` only if nothing failed and prints ``FIGURE
-cycles``. Every run but ``readout`` stays under 40,000 core cycles.
-``readout`` takes 69,072, because sign-off allows twelve runs and each of its
-three parts needs 16 frames after placement. A run stops after 30 errors, or
+cycles``. Every run stays under 40,000 core cycles. A run stops after 30 errors, or
 after the number given with ``+error_limit``, which helps when a fault shows in
 many groups at once.
 
@@ -116,7 +114,7 @@ many groups at once.
      - Drives
      - Checks
    * - ``workload``
-     - Templates for both echoes of every channel, then all four channels tracking two echoes with A = 4 for 13 frames and a free stream
+     - Templates for both echoes of every channel, then all four channels restarted together and tracking two echoes with A = 4 for 13 frames on a free stream
      - Every record and phase change; prints ``FIGURE samples_per_cycle`` (frames covered by tracking records times 2,672, over the cycles of those frames, summed over channels) and ``FIGURE steer_latency_cycles`` (worst measured)
    * - ``acceptance``
      - Every channel stopped and restarted at least five times at random pairs while the others run, runs of 2 to 6 frames with random settings, idle restarts while other channels load templates
@@ -149,7 +147,7 @@ many groups at once.
      - Every channel restarted eight times with echo 0 enabled and ``N`` = 1, and each run stopped while its profile is scanned. The stop write's handshake comes 162 to 193 ``cfg_clk`` cycles after the marker that ends the searched frame, one offset per stop. The search writes its placement about 178 cycles after that marker, so the stop request reaches the core before the placement write, on its edge and after it. Then a run to the end
      - Each stop write lands on its planned cycle, ``STATUS`` reads 1 with no placed bit once stopped, no tracking record or phase change comes before the placement frame of the next run, and the last run matches the model from its first full frame
    * - ``readout``
-     - Both echoes, A = 4 and a free stream throughout, with the markers of all channels in step. First channel 3 alone after the power-on reset, with both its templates loaded and the other channels' echoes disabled, ``DITHER`` 5, ``ERR_SHIFT`` 9, ``KP`` 16, ``KI`` 4, ``N`` = 1, ``DISTANCE`` 8, threshold 64 and two pulses that the search places at ``p`` = 616 and 792, stopped 17 frames after placement. Then all four channels restarted in one frame. Channel 1 is stopped two frames after placement and restarted while the other three run, and the run ends 17 frames after its placement
+     - Both echoes, A = 4 and a free stream throughout, with the markers of all channels in step. Channel 3 alone after the power-on reset, with both its templates loaded and the other channels' echoes disabled, ``DITHER`` 5, ``ERR_SHIFT`` 9, ``KP`` 16, ``KI`` 4, ``N`` = 1, ``DISTANCE`` 8, threshold 64 and two pulses that the search places at ``p`` = 616 and 792. Channels 0 and 2 are restarted 5 frames after its placement and channel 1 8 frames after it, while the other three run, and the run ends 10 frames after channel 1's placement. Four channels restarted together are the ``workload`` run
      - Every group's first record ends with frame ``P + A - 1 - (g mod 4)``, every later one exactly ``A`` frames after the previous one, and no group is overdue. The generator stops if channel 3's search would place anything but 616 and 792
 
 Case files

@@ -837,39 +837,36 @@ def readout():
     case.event(EV_STOP, 3)
     alone = settings_words(echo_en=3, dither=5, err_shift=9, kp=16, ki=4, accum=4, search_frames=1, distance=8,
                            threshold=64)
-    time = 100 + 2 * 64 * TAP_WRITE + IDLE_STOP
-    time, segment = case.cycle(3, time, alone, 19, scene=[(616, 1200, 0), (792, 800, 0)])
+    ready = 100 + 2 * 64 * TAP_WRITE + IDLE_STOP
+    placement = case.position(3, ready + 7 * REGISTER_ACCESS)[0] + 1 + 3
+
+    # The other channels load their templates after channel 3's restart, with both echoes still disabled
+    for channel in range(3):
+        for echo in range(2):
+            case.template(channel, echo, NOISY if (channel + echo) % 2 else GAUSSIAN, frame=placement - 2, pair=100)
+
+    # Channels 0 and 2 join five frames after channel 3's placement, once its first records are out,
+    # so that they are placed when channel 1 is restarted among the three running channels eight
+    # frames after it. The run ends ten frames after channel 1's placement, when every group's second
+    # record is past its overdue check.
+    join_time = case.core_time(3, placement + 5, 100)
+    late_time = case.core_time(3, placement + 8, 100)
+    late_frame = case.position(1, late_time + IDLE_STOP + 7 * REGISTER_ACCESS)[0] + 1
+    end = case.core_time(1, late_frame + 3 + 10, 200)
+
+    segment = case.final_segment(3, ready, alone, end, scene=[(616, 1200, 0), (792, 800, 0)])
     peaks = find_peaks(search_profile(case, 3, segment), 64, 8)
     if peaks != [38, 49]:
         raise ValueError(f"readout: channel 3 places bins {peaks}, not 38 and 49")
-    alone_first = case.segments[segment]["g0"]
-
-    # The other channels load their templates while channel 3 runs, with both echoes still disabled
-    for channel in range(3):
-        for echo in range(2):
-            case.template(channel, echo, NOISY if (channel + echo) % 2 else GAUSSIAN, frame=alone_first + 1, pair=100)
-        case.event(EV_STOP, channel)
-
-    # All four restarted in one frame, then channel 1 restarted while the others run
-    restart_frame = case.position(3, time + 7 * REGISTER_ACCESS)[0] + 1
-    placement = restart_frame + 1 + 2
-    second_stop = placement + 2
-    late_restart, late_pair = case.restart_point(1, case.core_time(1, second_stop, 300) + BUSY_STOP + 7 * REGISTER_ACCESS)
-    end = case.core_time(1, late_restart + 1 + 2 + 17, 0)
-    last_frame = case.position(0, end)[0]
-    two_echo_scene(case, 3, restart_frame + 1, 1000)
-    together = []
-    for channel in range(4):
-        frames = second_stop - restart_frame + 1 if channel == 1 else last_frame - restart_frame + 2
-        together.append(case.segment(channel, restart_frame + 1, frames, random_settings(case.random, accum=4)))
-    late = case.segment(1, late_restart + 1, last_frame - late_restart + 2, random_settings(case.random, accum=4))
-
-    for channel in range(4):
-        case.event(EV_SETTINGS, channel, a0=together[channel])
-        case.event(EV_RESTART, channel, restart_frame, 100, 100 + RESTART_WINDOW, together[channel])
-    case.event(EV_STOP, 1, second_stop, 300, 300)
-    case.event(EV_SETTINGS, 1, a0=late)
-    case.event(EV_RESTART, 1, late_restart, late_pair, late_pair + RESTART_WINDOW, late)
+    if case.segments[segment]["g0"] + 2 > placement:
+        raise ValueError("readout: channel 3's restart moved")
+    for channel in (0, 2):
+        case.event(EV_STOP, channel, *case.position(channel, join_time), case.position(channel, join_time)[1])
+        case.final_segment(channel, join_time + IDLE_STOP, random_settings(case.random, accum=4), end)
+    case.event(EV_STOP, 1, *case.position(1, late_time), case.position(1, late_time)[1])
+    late = case.final_segment(1, late_time + IDLE_STOP, random_settings(case.random, accum=4), end)
+    if case.segments[late]["g0"] > late_frame + 1:
+        raise ValueError("readout: channel 1's restart moved")
     case.end = end
     return case
 
