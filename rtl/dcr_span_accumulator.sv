@@ -142,8 +142,8 @@ module dcr_span_accumulator
 
   // Group state
   logic       group_fresh [GROUP_COUNT];
-  logic       group_first [GROUP_COUNT];
   logic       group_complete [GROUP_COUNT];
+  logic [GROUP_COUNT-1:0] group_first;
   logic [4:0] read_group;
   logic       read_group_first;
 
@@ -227,7 +227,6 @@ module dcr_span_accumulator
     if (!rst_n) begin
       for (int group = 0; group < GROUP_COUNT; group++) begin
         group_fresh[group] <= 1'b1;
-        group_first[group] <= 1'b1;
         group_complete[group] <= 1'b0;
       end
     end else begin
@@ -238,10 +237,29 @@ module dcr_span_accumulator
         end
         if (release_valid && release_group == 5'(group)) begin
           group_fresh[group] <= 1'b1;
-          group_first[group] <= 1'b0;
           group_complete[group] <= 1'b0;
         end
       end
+    end
+  end
+
+  // First-record flags, set by reset and cleared once the first record is
+  // sent. Groups with g mod 4 = 0 keep the full count and need none.
+  for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_first
+    if (group % 4 == 0) begin : g_full
+      assign group_first[group] = 1'b0;
+    end else begin : g_short
+      logic flag;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          flag <= 1'b1;
+        end else if (release_valid && release_group == 5'(group)) begin
+          flag <= 1'b0;
+        end
+      end
+
+      assign group_first[group] = flag;
     end
   end
 
