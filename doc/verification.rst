@@ -262,32 +262,48 @@ that stop bin records.
 Mutants that survive
 --------------------
 
-The sign-off mutation run catches 26 of 30 mutants over all modules and 16 of
-20 in control logic. The survivors and the reason that no short test reaches
-them:
+The top's sign-off mutation run catches 25 of 30 mutants over all modules,
+below the bar of 85%, and 16 of 20 in control logic. The shortfall is listed
+in ``signoff/pending``. The partition's run catches 29 of 30 and 18 of 20.
+The survivors, and the reason that no short test reaches them:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - Stop controller wait of ``GATE_OFF`` shortened
-     - ``STOPPED`` rises one channel cycle early during a stop, and the
-       interface gives only an upper bound for a stop.
-   * - Placement FIFO pointer bit 2 stuck at 0
+   * - Stop controller wait of ``GATE_OFF`` shortened, in the logic of
+       ``stop_ack`` (top)
+     - ``STOPPED`` rises one channel cycle early during a stop, after the
+       root gate has closed, and the interface gives only an upper bound for
+       a stop. A probe of settings writes 0 to 12 cfg cycles after a stop
+       write, over 64 stops at varied phases, answered the same with and
+       without it.
+   * - Template handshake ``tmpl_valid`` inverted (top)
+     - The channel side then writes the last tap that it received in every
+       cycle but the one in which a new tap arrives, which it writes a cycle
+       later, so the taps end up the same.
+   * - Placement FIFO pointer bit 2 stuck at 0 (top, control)
      - After the fourth placement the reader replays the four stored entries
        back to back. The last one is the newest and lands mid-frame, so the
        applied placement is still right.
-   * - Drop counter saturation constant
+   * - Drop counter saturation constant (top)
      - The counter would need about 64,500 dropped records.
-   * - Envelope FIFO ``write_ready`` stuck at 1, envelope capture enable inverted
+   * - Envelope FIFO ``write_ready`` stuck at 1, envelope capture enable
+       inverted (top)
      - The core takes every envelope word as it arrives, so the FIFO never
        fills and never holds two words.
-   * - Pointer synchronizer stage and search edge detect not reset
+   * - Pointer synchronizer stage and search edge detect not reset (top)
      - They keep clocking through the chip reset, which lasts at least 60 ns,
        so they are cleared before the reset is released.
-   * - Search first-flag register not reset
+   * - Search first-flag register not reset (top, control)
      - Its value is read only together with a register that is reset.
+   * - Template store data enable stuck at 1 (partition)
+     - The store's clock gate passes an edge only on a write, so the data
+       enable adds nothing.
+   * - Formatter ``track_free`` term inverted, formatter ``early_snapshot``
+       held at 0 in ``busy`` (partition, control)
+     - Not analysed.
 
 Own checks after layout
 -----------------------
