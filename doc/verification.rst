@@ -276,8 +276,8 @@ The survivors, and the reason that no short test reaches them:
        ``stop_ack`` (top)
      - ``STOPPED`` rises one channel cycle early during a stop, after the
        root gate has closed, and the interface gives only an upper bound for
-       a stop. A probe of settings writes 0 to 12 cfg cycles after a stop
-       write, over 64 stops at varied phases, answered the same with and
+       a stop. A probe of settings writes 0 to 6 cfg cycles after a stop
+       write, 64 stops at varied phases for each, answered the same with and
        without it.
    * - Template handshake ``tmpl_valid`` inverted (top)
      - The channel side then writes the last tap that it received in every
