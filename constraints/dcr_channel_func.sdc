@@ -49,29 +49,27 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival ch_clk]
 
-# Front-end and tester arrival
-# The south ports reach the front-end, and the scan ports the top's pins,
-# whose neighbours are clocked 4.6 ns after the top's ch_clkN pin at the slow
-# corner. The top's route to our ch_clk pin takes at least 1.2 ns there, so
-# those registers are clocked up to 3.4 ns after our pin, later than our own
-# mean. An input's -max grows by the difference and an output's -min falls by
-# it, as at the top.
+# Front-end arrival
+# The south ports reach the front-end, whose registers are clocked 4.6 ns
+# after the top's ch_clkN pin at the slow corner. The top brings every
+# channel's clock to our ch_clk pin at least 1.8 ns after its own, so those
+# registers are clocked up to 2.8 ns after our pin, later than our own mean.
+# An input's -max grows by the difference and an output's -min falls by it,
+# as at the top.
 source [file join [file dirname [info script]] neighbours.tcl]
-lassign [neighbour_offsets ch_clk 3.4] input_offset output_offset
+lassign [neighbour_offsets ch_clk 2.8] input_offset output_offset
 
 set south_inputs [get_ports {fe_sample* fe_frame}]
 set south_outputs [get_ports {fe_phase*}]
-set north_inputs [get_ports {stop_req res_ready place_* tmpl_* set_* scan_en test_mode}]
-set north_outputs [get_ports {stat_idle env_* res_valid res_last res_data*}]
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+set north_inputs [get_ports {stop_req res_ready place_* tmpl_* set_* scan_in* scan_en test_mode}]
+set north_outputs [get_ports {stat_idle env_* res_valid res_last res_data* scan_out*}]
 
 if {$shift} {
     # Shift: every port has the top's 8.0 ns (20%) plus 2.5 ns for the
     # longest route at the top, from its north-edge scan pins to a partition.
     set_input_delay {*}$outside -max 10.5 $north_inputs
-    set_output_delay {*}$outside -max 10.5 [concat $south_outputs $north_outputs $scan_outputs]
-    set_input_delay {*}$outside -max [expr {10.5 + $input_offset}] [concat $south_inputs $scan_inputs]
+    set_output_delay {*}$outside -max 10.5 [concat $south_outputs $north_outputs]
+    set_input_delay {*}$outside -max [expr {10.5 + $input_offset}] $south_inputs
 } else {
     # Front-end, south edge
     # The top gives these ports 3.0 ns in and 3.4 ns out at its own pins,
@@ -87,8 +85,7 @@ if {$shift} {
     # instead, whose 1.5 ns budget (20%) plus up to 2.5 ns of route fit the
     # same 4.0 ns.
     set_input_delay {*}$outside -max 4.0 $north_inputs
-    set_output_delay {*}$outside -max 4.0 [concat $north_outputs $scan_outputs]
-    set_input_delay {*}$outside -max [expr {4.0 + $input_offset}] $scan_inputs
+    set_output_delay {*}$outside -max 4.0 $north_outputs
 
     # res_ready is the result FIFO's write-side ready, a compare of two
     # registered Gray pointers in the slice right above this edge, so it
@@ -105,9 +102,9 @@ if {$shift} {
     set_input_delay {*}$outside -max 1.0 [get_ports rst_n]
     set_input_delay {*}$outside -min -0.2 [get_ports rst_n]
 }
-set_input_delay {*}$outside -min 0.0 [concat $south_inputs $north_inputs $scan_inputs]
+set_input_delay {*}$outside -min 0.0 [concat $south_inputs $north_inputs]
 set_output_delay {*}$outside -min 0.0 $north_outputs
-set_output_delay {*}$outside -min [expr {-$output_offset}] [concat $south_outputs $scan_outputs]
+set_output_delay {*}$outside -min [expr {-$output_offset}] $south_outputs
 
 # Channel settings
 # The top accepts a settings write only while this partition is stopped

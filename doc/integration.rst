@@ -152,7 +152,9 @@ neighbour's tree is taken to run at 0.5 and 0.7 of that delay. The
 constraints are written against our own mean register arrival, so they add
 the difference to each input's maximum and take it from each output's
 minimum, which the specification gives as zero. An input may therefore change
-right at the neighbour's edge, and an output holds until that edge.
+right at the neighbour's edge, and an output holds until that edge. The
+scan ports face the chip's test access, which the specification does not
+balance, and count from our mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +275,9 @@ budget outside it, counted from its mean register arrival:
      - static while the partition is clocked (False path, Timing exception)
 
 The front-end's offset is how much later than the partition's mean its
-registers are clocked. The partition takes them as 3.4 ns after its clock pin
-at the slow corner (4.6 ns less at least 1.2 ns of top trunk), and the scan
-ports get the same offset. In ``shift`` every partition port has 10.5 ns
+registers are clocked. The partition takes them as 2.8 ns after its clock pin
+at the slow corner (4.6 ns less at least 1.8 ns of top trunk, which the top's
+clock step pads every channel to). In ``shift`` every partition port has 10.5 ns
 outside it. The other minimum delays are zero except on ``rst_n``.
 
 Reset and channel control

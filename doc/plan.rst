@@ -723,9 +723,14 @@ corner alone and gets that corner's figure.
 
 The partition's north-edge ports face the top's own ``ch_clkN`` registers,
 which the top balances to the partition's mean, and need no such shift. Its
-south and scan ports face the chip's neighbours through at least 1.2 ns of
-top trunk to the partition's clock pin, so at the slow corner those
-neighbours are clocked up to 3.4 ns after that pin.
+south ports face the front-end. The top's clock step pads every channel's
+root with clock buffers until its partition pin sees the clock as late as
+the farthest partition's pin, and at least 1.8 ns after the chip's pin, so
+at the slow corner the front-end is clocked at most 2.8 ns after the
+partition's pin. Padding also brings the four channels' insertion together,
+which leaves the front-end less to make up. The scan ports face the chip's
+test access, which the requirements do not balance to these figures, and
+keep their budgets from our mean.
 
 The partition's port budgets follow from the top's:
 
@@ -736,7 +741,7 @@ The partition's port budgets follow from the top's:
      - Budget (ns)
      - Derivation
    * - ``fe_sample``, ``fe_frame``
-     - input 3.2, plus the difference to 3.4 ns after the pin
+     - input 3.2, plus the difference to 2.8 ns after the pin
      - the top's 3.0 plus 0.2 for the port buffer and the short wire to the
        partition pin
    * - ``fe_phase0``, ``fe_phase1``

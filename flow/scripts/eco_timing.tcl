@@ -43,15 +43,17 @@ foreach corner $corners {
   }
 }
 read_db $::env(ECO_DB)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 # Each corner can take its own extraction (ECO_SLOW_SPEF, ECO_FAST_SPEF),
 # such as sign-off's, whose rules and corner scaling differ from the flow's.
+# The parasitics go in ahead of the constraints, which measure the mean
+# clock arrival that the port budgets count from.
 foreach corner $corners {
   read_spef -corner $corner [eco_setting ECO_[string toupper $corner]_SPEF $::env(ECO_SPEF)]
 }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
 report_worst_slack -max
 report_worst_slack -min
 

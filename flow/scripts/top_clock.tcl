@@ -277,6 +277,40 @@ proc balance_to { block net avoid target name } {
   }
 }
 
+# Channel clock padding
+# The partitions stand at different distances from the clock pins, so the
+# nearer ones see their channel clock earlier, and their front-ends, which
+# are balanced to 4.6 ns at the pins, later than their own registers. Each
+# channel's root net takes sg13g2_buf_16 clock buffers next to its driver
+# until its partition pin sees the clock as late as the latest one, and at
+# least 1.8 ns after the port, which the partition's port budgets count on.
+set pad_floor 1.8
+set pad_step 0.1
+set pin_arrivals {}
+for { set channel 0 } { $channel < 4 } { incr channel } {
+  set partition_clock [[$block findInst u_ch$channel] findITerm ch_clk]
+  lappend pin_arrivals [get_property [sta_pin $partition_clock] arrival_max_rise]
+}
+set pad_target [expr {max($pad_floor, [tcl::mathfunc::max {*}$pin_arrivals])}]
+for { set channel 0 } { $channel < 4 } { incr channel } {
+  set partition_clock [[$block findInst u_ch$channel] findITerm ch_clk]
+  set added 0
+  while { [get_property [sta_pin $partition_clock] arrival_max_rise] < $pad_target - $pad_step / 2 && $added < 24 } {
+    set root [branch_net [[$block findBTerm ch_clk$channel] getNet]]
+    set driver [$root getFirstOutput]
+    if { $driver == "NULL" } {
+      utl::error FLW 13 "ch_clk$channel: the root net [$root getName] has no driving cell"
+    }
+    set location [lmap value [[$driver getInst] getLocation] {expr {$value / double($dbu)}}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$root getName] -location $location \
+      -buffer_name ch${channel}_pad$added -net_name ch${channel}_pad${added}_net
+    estimate_parasitics -placement
+    incr added
+  }
+  utl::info FLW 12 [format "ch_clk%d: %d clock buffers added, partition pin at %.3f ns against %.3f ns" \
+    $channel $added [get_property [sta_pin $partition_clock] arrival_max_rise] $pad_target]
+}
+
 # The tree builder gives the root gate and the partition's clock pin trees of
 # their own beside the register trees, so only the register trees are
 # delayed.
