@@ -119,7 +119,7 @@ dict for {clock values} $means {
   puts $channel "        [list $clock $values]"
 }
 puts $channel "    }"
-puts $channel "    set kind \[dict get \$::corner_kinds \$corner\]"
+puts $channel "    set kind \[dict get \[neighbour_corner_kinds\] \$corner\]"
 puts $channel "    if {!\[dict exists \$means \$clock \$kind\]} {"
 puts $channel "        error \"mean_clock_arrival: no \$kind mean for \$clock\""
 puts $channel "    }"
