@@ -215,7 +215,7 @@ Span bins
 
 An echo placed at ``p`` has the span start pair ``S = clamp(p/2 - 128, 0,
 1080)``. Its 512 bins hold samples ``2S`` to ``2S + 511`` of the frame, bin
-``j`` for sample ``2S + j``, each summed over ``A`` frames into 24 bits. The
+``j`` for sample ``2S + j``, each summed into 24 bits over its record's frames. The
 bins form 32 groups of 16 (group ``g`` holds bins ``16g`` to ``16g + 15``).
 Every group starts at the placement frame ``P``. Group ``g`` completes its
 first record after ``A - (g mod 4)`` frames, with frame ``P + A - 1 - (g mod
