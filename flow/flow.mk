@@ -267,7 +267,13 @@ TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_
 # without antenna repair. The clock layers are those of the flow's route.
 TOP_ECO_EXTRACTION = $(TOP_BUILD)/eco_extraction
 TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/eco
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_ANTENNA_ITERS=3 ECO_REPAIR_DESIGN=0 \
+#
+# The round repairs hold only. With the neighbours' budgets the skid
+# buffer's tready path came within the 0.15 ns setup margin, and the
+# resizer's first cell swap on it stopped the session with signal 11 in the
+# global router's callback (GlobalRouter::addDirtyNet from swapMaster). The
+# routed top meets setup at sign-off before the round, so its margin is 0.
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.05 ECO_ANTENNA_ITERS=3 ECO_REPAIR_DESIGN=0 \
   ECO_FULL_REROUTE=1 CLOCK_ROUTING_LAYERS=Metal4-Metal5 \
   ECO_SRAM_BUFFERS=0 ECO_PORT_SKIP=* ECO_PARTIAL_NETS=1 \
   ECO_SLOW_SPEF=$(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
