@@ -154,7 +154,36 @@ the difference to each input's maximum and take it from each output's
 minimum, which the specification gives as zero. An input may therefore change
 right at the neighbour's edge, and an output holds until that edge. The
 scan ports face the chip's test access, which the specification does not
-balance, and count from our mean arrival.
+balance, and count from our mean arrival. On the signed-off layout
+(``signoff-top-12``) the differences are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Our mean arrival, slow / fast (ns)
+     - Neighbour later by, slow / fast (ns)
+   * - ``core_clk``
+     - 2.168 / 1.024
+     - 0.532 / 0.326
+   * - ``cfg_clk``
+     - 1.520 / 0.726
+     - 1.180 / 0.624
+   * - ``ch_clk0``
+     - 3.933 / 1.803
+     - 0.667 / 0.497
+   * - ``ch_clk1``
+     - 3.778 / 1.745
+     - 0.822 / 0.555
+   * - ``ch_clk2``
+     - 3.838 / 1.786
+     - 0.762 / 0.514
+   * - ``ch_clk3``
+     - 3.771 / 1.755
+     - 0.829 / 0.545
+
+The hand-off constraints carry each clock's mean at both corners, measured on
+sign-off's extraction, so they need no script of the project.
 
 .. list-table::
    :header-rows: 1

@@ -17,53 +17,49 @@ plan is `doc/design_review.rst` and the test plan `doc/verification.rst`.
 
 ## Status
 
-**Release 1.1 is signed off.** One `make signoff` from a clean checkout of `78ec55f`, with
-an empty build folder, gave **SIGNOFF PASS** at both levels
-(`signoff-channel-8`, `signoff-top-7`), and every own check and every
-hand-off constraint check passed (`runs/pass6.rst`). `signoff run --release`
-on the same databases gave **SIGNOFF PASS** at both levels
-(`release-channel-2`, `release-top-2`). The release is tagged `v1.1`, which
-adds only these records (this file and `runs/`) to `78ec55f`, so its build
-is that run's. The sign-off and own-check figures below come from that run,
-and every row names its run and commit.
+**The current design is not signed off, and release 1.2 is not made.** The
+eighth pass (`runs/pass8.rst`) mends three faults of release 1.1: span-bin
+groups that skipped frames on a free stream after every placement, a chip
+reset during a template write that could write a tap of the other echo, and
+port budgets counted from the block's own clock arrival instead of from the
+neighbours', which are balanced to the insertion limits. It rebuilt both
+levels in one `make signoff` from a clean checkout of `45540ef` with an empty
+build folder. The top's ECO round crashed there, so the round was mended
+(`f658bd7`) and run again in the same build folder, followed by the top's
+sign-off, the hand-off views and the own checks. Nothing that builds the
+partition or the top before its ECO round changed between the two commits.
 
-**Release 1.2 is in progress and not signed off by a clean run.** The
-seventh pass (`runs/pass7.rst`) writes the partition's views from sign-off's
-extraction of each corner, runs the own flat checks on sign-off's SPEFs,
-gives each SRAM input at the top a tie cell of its own and each split
-partition output a diode (antenna), and sizes the nets into synchronizer
-first stages (worst slew 1.116 ns in `signoff-top-7`, 0.281 ns in
-`signoff-top-10`). The top built that way, `top-v4-eco1` on the unchanged
-`channel-eco10`, gave SIGNOFF PASS (`signoff-top-10`: setup +0.467 ns, hold
-+0.041 ns, 173.31 mW, IR 0.82%), and its hand-off constraint checks pass.
-Every own check passes on it (flat hold +0.041 ns, `core_clk` skew
-0.323 ns, `ch_clk` skew 0.520 ns), and the stricter antenna deck finds no
-marker on either level's GDS. Still open for 1.2: one `make signoff` from a
-clean checkout of the final commit and `signoff run --release` on both
-levels. The table
-below still gives the release 1.1 figures of `78ec55f`.
+- Partition (`signoff-channel-9`, the clean run): every check passes but
+  `record`, whose excepted-endpoint count moved from 1,528 to 1,520 with the
+  reset-free tap registers. Setup +0.339 ns, hold +0.091 ns, 30.76 mW, IR
+  0.09%, DRC clean on all 862 rules. Sign-off with `--record` on the same
+  database (`signoff-channel-10`) gave **SIGNOFF PASS** and renewed
+  `runs/signoff.csv`.
+- Top (`signoff-top-12`, after the ECO round): every timing, layout and deck
+  check passes, with setup +0.126 ns and hold +0.007 ns at the budgets from
+  the neighbours' clocks, 175.66 mW, IR 0.82% and DRC clean on the 590 main
+  rules. `record` fails on the setup figure, which the new budgets moved from
+  +0.586 ns, and `levels` on the partition's report of the clean run; the
+  record is renewed by `signoff-top-13`. Its mutation run catches 25 of 30
+  mutants against 26, which stands in `signoff/pending`, so the top's verdict
+  is at best **SIGNOFF OPEN** and no `--release` run can pass.
 
-The run repeated the fifth pass exactly (`runs/pass5.rst`): the routed DEFs
-of the partition and of the top before and after its ECO round have the same
-checksums, and every sign-off figure is equal. The fifth pass's top failed
-only `record`, which then held the fourth pass's setup figure. The release
-`v1.0` (tag on `1779757`, the fourth pass) is superseded by `v1.1`, whose
-partition views are written without the constraints' driving cells and
-whose top has an ECO round on sign-off's own extraction.
+The new survivor moves the stop acknowledge one channel cycle earlier, after
+the root gate has closed, and no port-level test found its effect
+(`doc/verification.rst`, Mutants that survive). A `make signoff` of the final
+commit has not been run: with the renewed record and the mended ECO round it
+is expected to end SIGNOFF PASS at the partition and SIGNOFF OPEN at the top.
 
-The partition is `channel-eco10` and the top `top-v1-eco4`.
-
-One weakness of `v1.1` is open outside sign-off. A copy of the kit's antenna
-deck without its diode credit finds one SRAM input gate at the top at a
-cumulative antenna ratio of 216.6 against 200 (`runs/pass6.rst`). Sign-off's
-antenna check and the kit's own deck pass. The seventh pass repairs its
-cause in the flow (`runs/pass7.rst`).
+**Release 1.1 is signed off** (tag `v1.1` on `78ec55f`'s records,
+`runs/pass6.rst`: `signoff-channel-8`, `signoff-top-7`, `release-channel-2`,
+`release-top-2`). It carries the three faults above.
 
 The RTL is frozen with T = 64, the partition outline at 1,040 x 1,760 um and
 the die at 4,360 x 2,180 um (see `doc/plan.rst`, RTL freeze). How the block
 is placed, clocked, supplied and driven in the chip is in
-`doc/integration.rst`. `signoff/pending` is empty: the cell counts are compared with the
-specification's estimates in the table, which are not limits. The top's DRC runs the
+`doc/integration.rst`. `signoff/pending` holds one row, the top's mutation
+score. The cell counts are compared with the specification's estimates in
+the table, which are not limits. The top's DRC runs the
 kit's main rules and leaves out its extra ones, as sign-off does at a release
 over 10,000 cells, with the reason in `signoff/pitcairn_dcr.toml`. The
 partition passes the extra rules in its own run.
