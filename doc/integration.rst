@@ -13,9 +13,11 @@ coarse searches, the register file and the stream arbiter. What the ports and
 registers do is specified in the interface document. This note covers what
 the chip needs in order to place, clock, supply and drive the block.
 
-The figures come from the routed partition ``channel-eco10``, the routed top
-``top-v4-eco1`` and their sign-off runs ``signoff-channel-8`` and
-``signoff-top-10``, both SIGNOFF PASS. Figures of other runs name them.
+The figures come from the routed partition ``channel-p8-eco10``, the routed
+top ``top-v5-eco1`` and their sign-off runs ``signoff-channel-9`` and
+``signoff-top-12``. The partition passes every check. The top passes every
+check of timing, layout and the decks, but not the mutation bar, so it is not
+signed off. Figures of other runs name them.
 
 Outline and pins
 ----------------
@@ -23,7 +25,7 @@ Outline and pins
 The LEF obstructs every layer that the block uses over its whole outline,
 Metal1 to TopMetal2, so the chip routes nothing across it. Signals use
 Metal2 to Metal5 at both levels. Positions below are those of the floorplan
-that ``top-v4-eco1`` was built from, with the origin at the lower left corner. The
+that ``top-v5-eco1`` was built from, with the origin at the lower left corner. The
 LEF is the reference for every pin.
 
 .. list-table::
@@ -107,8 +109,8 @@ Insertion delay
 The specification has the front-end and DMA neighbours balanced to
 2.7 ns of insertion on ``core_clk`` and ``cfg_clk`` and 4.6 ns on ``ch_clkN``
 through the partition. We measured the flat chip with both levels'
-parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-v4-eco1``
-with ``channel-eco10``):
+parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-v5-eco1``
+with ``channel-p8-eco10``):
 
 .. list-table::
    :header-rows: 1
@@ -116,26 +118,33 @@ with ``channel-eco10``):
    * - Clock
      - Neighbour
      - Limit (ns)
+     - Mean (ns)
      - Insertion (ns)
      - Skew (ns)
    * - ``core_clk``
      - DMA on AXI4-Stream
      - 2.7
-     - 2.405
-     - 0.323
+     - 2.276
+     - 2.456
+     - 0.359
    * - ``cfg_clk``
      - host on AXI4-Lite
      - 2.7
-     - 1.720
-     - 0.193
+     - 1.596
+     - 1.688
+     - 0.211
    * - ``ch_clkN``
      - front-end N
      - 4.6
-     - 3.483 to 4.203 over the four channels
-     - 0.520 in every channel
+     - 3.770 to 3.996 over the four channels
+     - 4.093 to 4.330
+     - 0.450 in every channel
 
 Insertion is the latest register or SRAM clock pin, and skew the spread from
-the earliest. The neighbours are taken to be balanced to the limits, so at
+the earliest, both from late arrivals with the 5% derate, so these means lie
+above sign-off's midway figures in Port timing. The top pads each channel's
+clock root until its partition pin sees the clock as late as the farthest
+one, which brings the four channels within 0.23 ns of each other. The neighbours are taken to be balanced to the limits, so at
 the slow corner their registers are clocked 2.7 ns or 4.6 ns after our clock
 pins, later than our own mean arrival. The port budgets below count from that
 point (see Port timing). A neighbour clocked earlier than the limit takes the
@@ -248,7 +257,7 @@ tree arcs and the port timing of its own constraints, written without the
 constraints' driving cells, since the top drives the pins with its own. Each
 corner's view is written from sign-off's extraction of the routed partition
 at that corner, so the top is built and signed off on the partition's
-timing as sign-off reads it. The latency is that of ``channel-eco10``
+timing as sign-off reads it. The latency is that of ``channel-p8-eco10``
 (``dcr_channel_latency_CORNER.txt`` beside the views):
 
 .. list-table::
@@ -259,17 +268,17 @@ timing as sign-off reads it. The latency is that of ``channel-eco10``
      - Earliest (ns)
      - Latest (ns)
    * - slow
-     - 1.792
-     - 1.681
-     - 2.199
+     - 1.751
+     - 1.660
+     - 2.110
    * - typical
-     - 1.198
-     - 1.115
-     - 1.472
+     - 1.166
+     - 1.111
+     - 1.444
    * - fast
-     - 0.861
-     - 0.801
-     - 1.066
+     - 0.835
+     - 0.790
+     - 1.061
 
 The top brings its own ``ch_clkN`` registers to the middle of the slow range
 after the partition's pin. The partition's constraints give each port a
@@ -370,18 +379,18 @@ other feed is counted.
      - Metal1 rails, TopMetal1 straps 2.2 um wide at 50.4 um, TopMetal2 straps over everything
      - both ends of every TopMetal2 strap
      - 1.5%
-     - 0.82% / 0.82%
-     - ``signoff-top-10``
+     - 0.82% / 0.81%
+     - ``signoff-top-12``
    * - Partition
      - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps 2.2 um wide at 50.4 um
      - 1,435 points where the top's TopMetal2 straps cross its TopMetal1
      - 1.5%
-     - 0.11% / 0.11%
-     - ``signoff-channel-8``
+     - 0.09% / 0.09%
+     - ``signoff-channel-9``
 
 The specification's 3% per rail is shared as 1.5% for each level, because
-the drops of the two levels add. Together they come to 0.93% on VDD and
-0.93% on VSS. The drop in the chip's own grid up to the strap ends is not
+the drops of the two levels add. Together they come to 0.90% on VDD and
+0.90% on VSS. The drop in the chip's own grid up to the strap ends is not
 part of either figure. Rows that no TopMetal1 strap reaches are blocked, so
 no cell draws current far along a Metal1 rail.
 
@@ -395,11 +404,11 @@ Power
      - Power (mW)
      - Run
    * - Whole block (``pitcairn_dcr``), each partition at its own figure
-     - 173.3
-     - ``signoff-top-10``
+     - 175.7
+     - ``signoff-top-12``
    * - One partition (``dcr_channel``)
-     - 30.31
-     - ``signoff-channel-8``
+     - 30.76
+     - ``signoff-channel-9``
 
 Both figures are sign-off's, at the typical corner, with the activity of the
 gate-level bench run ``test=workload``. That run loads templates for both

@@ -17,7 +17,11 @@ the top's ECO round on it. The sixth pass's ``make signoff`` rebuilt ``channel-e
 and ``top-v1-eco4`` with the same DEFs. In the seventh pass, ``top-v2`` and
 ``top-v3`` and ``top-v4`` are tops built on views of ``channel-eco10`` written from
 sign-off's extraction, with their ECO rounds ``top-v2-eco1`` and
-``top-v3-eco1`` and ``top-v4-eco1``. A sign-off row whose stage names checks ran only those.
+``top-v3-eco1`` and ``top-v4-eco1``. The eighth pass rebuilt both levels with
+the staggered span bins, reset-free tap registers and port budgets from the
+neighbours' clocks: ``channel-p8-eco10`` is its partition after the nine ECO
+rounds, ``top-v5`` its top and ``top-v5-eco1`` the top after its ECO round. A
+sign-off row whose stage names checks ran only those.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
@@ -615,6 +619,79 @@ unless a row says otherwise.
      - 0 (sign-off, 590 main rules)
      - IR 0.82%, power 173.31 mW
      - ``pass7.rst``
+
+   * - channel-p8-eco10 (eighth pass, clean ``make signoff`` of ``45540ef``)
+     - routed, nine ECO rounds
+     - +0.39 (after the seventh round, flow extraction)
+     - 0
+     - +0.10 (flow)
+     - 0
+     - 0
+     - 35,049 placed cells
+     - ``pass8.rst``
+   * - signoff-channel-9 (on channel-p8-eco10)
+     - whole sign-off: SIGNOFF FAIL, ``record`` alone
+     - +0.339
+     - 0
+     - +0.091
+     -
+     - 0 (sign-off, 862 rules)
+     - IR 0.09%, power 30.76 mW
+     - ``pass8.rst``
+   * - signoff-channel-10 (on channel-p8-eco10, ``--record``)
+     - whole sign-off: SIGNOFF PASS, record written
+     - +0.339
+     - 0
+     - +0.091
+     -
+     - 0 (sign-off, 862 rules)
+     - IR 0.09%, power 30.76 mW
+     - ``pass8.rst``
+   * - top-v5 (clean run of ``45540ef``)
+     - routed; its ECO round stopped with signal 11
+     - +0.15 (sign-off's extraction, in the ECO session)
+     - 0
+     - -0.08 (same)
+     - 0
+     - 0
+     - channel roots padded with 9, 6, 3 and 0 buffers
+     - ``pass8.rst``
+   * - signoff-top-11 (on top-v5 without its ECO round)
+     - stopped after ``slack``
+     - met
+     - 0
+     - -0.055 (fast, ``m_axis_tdata[10]``)
+     -
+     -
+     - stopped for the ECO round's repair
+     - ``pass8.rst``
+   * - top-v5-eco1 (ECO round of ``f658bd7``, hold only)
+     - routed, ECO round
+     - +0.15 (before the round)
+     - 0
+     - +0.053 (flow, after 6 hold buffers)
+     - 0
+     - 0
+     - 38,224 placed cells
+     - ``pass8.rst``
+   * - signoff-top-12 (on top-v5-eco1, with channel-p8-eco10)
+     - whole sign-off: SIGNOFF FAIL (``record``, ``levels``), ``mutants`` open
+     - +0.126
+     - 0
+     - +0.007
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.82%, power 175.66 mW
+     - ``pass8.rst``
+   * - signoff-top-13 (on top-v5-eco1, ``--record`` on the checks that give figures)
+     - bench, size, placement, routing, power, slack, constrained, exceptions, sdc: all pass, record written
+     - +0.126
+     - 0
+     - +0.007
+     -
+     -
+     - power 175.66 mW
+     - ``pass8.rst``
 
 Other records: ``signoff_pass6_excerpt.txt`` (the check lines of the sixth pass's sign-off and release runs), ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
 pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench

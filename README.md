@@ -9,7 +9,7 @@ firmware controls the block over AXI4-Lite. The design has two levels: the
 channel partition `dcr_channel`, hardened once and placed four times, and the
 top `pitcairn_dcr`.
 
-![Routed top (top-v1-eco4), partitions in a row over the south band of port buffers](runs/pitcairn_dcr_route.png)
+![Routed top (top-v5-eco1), cell density with the partitions in a row over the south band of port buffers](runs/pitcairn_dcr_route.png)
 
 The specification is `doc/interface.rst` (ports, registers, records) with
 `doc/plan.rst` (structure, floorplan, clocks, constraints); the review of the
@@ -35,6 +35,13 @@ partition or the top before its ECO round changed between the two commits.
   0.09%, DRC clean on all 862 rules. Sign-off with `--record` on the same
   database (`signoff-channel-10`) gave **SIGNOFF PASS** and renewed
   `runs/signoff.csv`.
+- Own checks: every one passes but `flat_timing`. In the flat chip the
+  front-end marker `feN_frame` misses setup into the frame number by up to
+  0.227 ns, although sign-off on the partition's views passes it. The top's
+  port buffer there is a `buf_1` that drives 0.10 pF into the partition, and
+  sign-off's mean clock arrival sees only the top's registers of a channel
+  clock, 0.18 ns later than the flat mean over the partition's registers
+  too. The miss stands in `signoff/pending`.
 - Top (`signoff-top-12`, after the ECO round): every timing, layout and deck
   check passes, with setup +0.126 ns and hold +0.007 ns at the budgets from
   the neighbours' clocks, 175.66 mW, IR 0.82% and DRC clean on the 590 main
@@ -57,8 +64,8 @@ is expected to end SIGNOFF PASS at the partition and SIGNOFF OPEN at the top.
 The RTL is frozen with T = 64, the partition outline at 1,040 x 1,760 um and
 the die at 4,360 x 2,180 um (see `doc/plan.rst`, RTL freeze). How the block
 is placed, clocked, supplied and driven in the chip is in
-`doc/integration.rst`. `signoff/pending` holds one row, the top's mutation
-score. The cell counts are compared with the specification's estimates in
+`doc/integration.rst`. `signoff/pending` holds two rows, the top's mutation
+score and the flat timing of `feN_frame`. The cell counts are compared with the specification's estimates in
 the table, which are not limits. The top's DRC runs the
 kit's main rules and leaves out its extra ones, as sign-off does at a release
 over 10,000 cells, with the reason in `signoff/pitcairn_dcr.toml`. The
@@ -69,67 +76,64 @@ stands unconfirmed until a run records it.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| `core_clk` period, func | 7.5 ns (133.3 MHz) | 7.5 ns | signoff-top-7 | 78ec55f | met |
-| `cfg_clk` period, func, edges aligned with `core_clk` | 15.0 ns (66.7 MHz) | 15.0 ns, timed together with `core_clk` | signoff-top-7 | 78ec55f | met |
-| `ch_clk0` to `ch_clk3` period, func | 7.499 ns (133.3 MHz, +100 ppm) | 7.499 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Every clock in shift | 40 ns (25 MHz) | 40 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Setup uncertainty, `core_clk` and `ch_clk` | 0.25 ns | 0.25 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Setup uncertainty, `cfg_clk` | 0.45 ns | 0.45 ns | signoff-top-7 | 78ec55f | met |
-| Hold uncertainty | 0.05 ns | 0.05 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| On-chip variation | 5% | 5% on cells and nets | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Front-end sample input delay, `ch_clkN` | 3.0 ns | 3.0 ns, setup and hold met | signoff-top-7 | 78ec55f | met |
-| Phase command output delay, `ch_clkN` | 3.4 ns | 3.4 ns, setup and hold met | signoff-top-7 | 78ec55f | met |
-| AXI4-Stream input and output delay, `core_clk` | 3.75 ns | 3.75 ns, setup and hold met | signoff-top-7 | 78ec55f | met |
-| AXI4-Lite input and output delay, `cfg_clk` | 8.25 ns | 8.25 ns, setup and hold met | signoff-top-7 | 78ec55f | met |
-| Insertion delay, `core_clk` | 2.7 ns | 2.361 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
-| Insertion delay, `cfg_clk` | 2.7 ns | 1.660 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
-| Insertion delay, `ch_clk` through the partition | 4.6 ns | 3.438 to 4.129 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
-| Skew, `core_clk` | 0.5 ns | 0.444 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
-| Skew, `cfg_clk` | 0.5 ns | 0.219 ns | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
-| Skew, `ch_clk` through the partition | 0.6 ns | 0.490 ns in every channel | own `insertion_delay_skew`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
-| Recovery and removal, slow corner with OCV | 0 | met at both levels (sign-off's recovery and removal items; the figures are in its reports, in no run record) | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Recovery and removal, fast corner with OCV | 0 | met at both levels, no figure recorded | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` in signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Throughput over four channels | 8 samples per cycle | 8.000 | bench `test=workload` in signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Acceptance run length | 40,000 core cycles | 39,000 | case file of `test=acceptance`; every bench run within 40,000 by sign-off's goal in signoff-top-7 | 651bc93 | met |
+| `core_clk` period, func | 7.5 ns (133.3 MHz) | 7.5 ns | signoff-top-12 | f658bd7 | met |
+| `cfg_clk` period, func, edges aligned with `core_clk` | 15.0 ns (66.7 MHz) | 15.0 ns, timed together with `core_clk` | signoff-top-12 | f658bd7 | met |
+| `ch_clk0` to `ch_clk3` period, func | 7.499 ns (133.3 MHz, +100 ppm) | 7.499 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Every clock in shift | 40 ns (25 MHz) | 40 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Setup uncertainty, `core_clk` and `ch_clk` | 0.25 ns | 0.25 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Setup uncertainty, `cfg_clk` | 0.45 ns | 0.45 ns | signoff-top-12 | f658bd7 | met |
+| Hold uncertainty | 0.05 ns | 0.05 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| On-chip variation | 5% | 5% on cells and nets | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Front-end sample input delay, `ch_clkN` | 3.0 ns after the front-end's clock, 4.6 ns after the pin | 3.0 ns plus 0.67 to 0.83 ns (slow) over our mean, setup and hold met | signoff-top-12 | f658bd7 | met |
+| Phase command output delay, `ch_clkN` | 3.4 ns, hold to the front-end's clock | 3.4 ns, minimum -0.50 to -0.55 ns (fast) from our mean, setup and hold met | signoff-top-12 | f658bd7 | met |
+| AXI4-Stream input and output delay, `core_clk` | 3.75 ns, from the DMA's clock at 2.7 ns | 3.75 ns plus 0.53 ns (slow) at the input, minimum -0.33 ns (fast) at the outputs, setup and hold met | signoff-top-12 | f658bd7 | met |
+| AXI4-Lite input and output delay, `cfg_clk` | 8.25 ns, from the host's clock at 2.7 ns | 8.25 ns plus 1.18 ns (slow) at the inputs, minimum -0.62 ns (fast) at the outputs, setup and hold met | signoff-top-12 | f658bd7 | met |
+| Insertion delay, `core_clk` | 2.7 ns | 2.456 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
+| Insertion delay, `cfg_clk` | 2.7 ns | 1.688 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
+| Insertion delay, `ch_clk` through the partition | 4.6 ns | 4.093 to 4.330 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
+| Skew, `core_clk` | 0.5 ns | 0.359 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
+| Skew, `cfg_clk` | 0.5 ns | 0.211 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
+| Skew, `ch_clk` through the partition | 0.6 ns | 0.450 ns in every channel | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
+| Recovery and removal, slow and fast corners with OCV | 0 | met at both levels (sign-off's recovery and removal items; the figures are in its reports, in no run record) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` in signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Throughput over four channels | 8 samples per cycle | 8.000 | bench `test=workload` in signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Acceptance run length | 40,000 core cycles | 39,000 | case file of `test=acceptance`; every bench run within 40,000 (at most 39,500) by sign-off's goal in signoff-top-12 | f658bd7 | met |
 | Acceptance stops and restarts per channel | at least 5, at random phase, under full load | 5, 5, 6 and 8 (channels 0 to 3) planned by the case file; the bench's count (its `INFO chN: S stops, R restarts` line) is in no run record | bench `test=acceptance` | 651bc93 | met by the schedule |
-| Acceptance results against the model | running channels bit for bit, restarted ones from their first full frame | `BENCH PASS` | bench `test=acceptance` in signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.5% | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20 | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 at each level | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Setup, func and shift, slow, extracted | 0 | partition +0.464 ns, top +0.586 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Hold, every mode and corner | 0 | partition +0.076 ns, top +0.034 ns | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Flat timing, both levels with SPEF, both modes and corners | 0 | setup +0.438 ns, hold +0.045 ns (fast), boundary hold +0.162 ns | own `flat_timing`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
-| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.28 ns | own `pulse_width`, top-v1-eco4 with channel-eco10 | 78ec55f | met |
-| Slew, capacitance, fanout, port buffers | library and specification limits | all met at both levels; top worst capacitance 285.1 fF (300), fanout 8 (8) | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Partition utilization | 52% | 52.5% (own `utilization`, passing range 51% to 53%) | own `utilization`, channel-eco10 | 78ec55f | met |
-| Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-v1-eco4 | 78ec55f | met |
-| Static IR drop, partition, VDD | 1.5% | 0.11% | signoff-channel-8 | 78ec55f | met |
-| Static IR drop, partition, VSS | 1.5% | 0.11% | signoff-channel-8 | 78ec55f | met |
-| Static IR drop, top, VDD | 1.5% | 0.82% | signoff-top-7 | 78ec55f | met |
-| Static IR drop, top, VSS | 1.5% | 0.82% | signoff-top-7 | 78ec55f | met |
-| Static IR drop per rail, both levels added | 3% | VDD 0.93%, VSS 0.93% (sums of the rows above) | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Die outline, fixed at RTL freeze | 4,360 x 2,180 um (9,504,800 um2) | 9,504,800 um2 | signoff-top-7 | 78ec55f | met |
-| Aspect ratio | about 2:1 | 2.00 | signoff-top-7 | 78ec55f | met |
-| Partition outline, fixed at RTL freeze | 1,040 x 1,760 um (1,830,400 um2) | 1,830,400 um2 | signoff-channel-8 | 78ec55f | met |
-| Pin sides | partitions in a row on the south edge with the front-end buses in channel order, AXI4-Lite and AXI4-Stream north, clocks and reset mid-west | as specified | own floorplan check, top-v1-eco4 floorplan | 78ec55f | met |
-| Layers | partitions Metal1 to Metal5 and TopMetal1, the top adds TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 (partition) and TopMetal2 (top) | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| DRC, partition | no marker | none, 862 rules | signoff-channel-8 | 78ec55f | met |
-| LVS, partition | clean | clean | signoff-channel-8 | 78ec55f | met |
-| DRC, top | no marker | none on the 590 main rules; the extra rules are left out, as at any release over 10,000 cells | signoff-top-7 | 78ec55f | met |
-| LVS, top | clean | clean, with the partition taken from its passing run | signoff-top-7 | 78ec55f | met |
-| Antenna | clean | none at either level | signoff-channel-8, signoff-top-7 | 78ec55f | met |
-| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, channel-eco10 and top-v1-eco4 | 78ec55f | met |
-| Cells per partition, synthesized without ABC buffers | estimate 18,000; corrected plan 28,600 | 28,580 | channel-p7 | a0a2e40 (record) | over the estimate, at the corrected plan |
-| Cells per partition, synthesized, sign-off count | 54,000 (1.5 x 36,000) | 30,535 (28,508 without buffers and ties) | signoff-channel-8 | 78ec55f | met |
-| Cells per partition, placed |  | 34,842 (flow report, fill cells aside) | channel-eco10 | 78ec55f | recorded |
-| Cells at the top without the partitions, synthesized without ABC buffers | estimate 14,000; corrected plan 27,100 | 27,092 | top-p9 | a0a2e40 (record) | over the estimate, at the corrected plan |
-| Cells at the top, synthesized, sign-off count | 42,000 (1.5 x 28,000) | 29,528 (27,043 without buffers and ties) | signoff-top-7 | 78ec55f | met |
-| Cells at the top, placed |  | 37,296 standard cells (flow report of the ECO round, fill cells aside) | top-v1-eco4 | 78ec55f | recorded |
-| Placed cells, whole chip | about 86,000 | 176,664 (4 x 34,842 + 37,296) | channel-eco10, top-v1-eco4 | 78ec55f | over the estimate |
-| SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-7 | 78ec55f | met |
-| Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS | signoff-channel-8 | 78ec55f | met |
-| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS | signoff-top-7 | 78ec55f | met |
+| Acceptance results against the model | running channels bit for bit, restarted ones from their first full frame | `BENCH PASS` | bench `test=acceptance` in signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Span bins on a free stream | no group skips a frame | every group's records exactly `A` frames apart; first records staggered by `g mod 4` | bench `test=readout` and `test=workload` in signoff-top-12 | f658bd7 | met |
+| Templates through a chip reset | no tap changes that no write addressed | none in four orders of register clearing | own `make template-reset` | f658bd7 | met |
+| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.5% | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 25 of 30 and 16 of 20 | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | open at the top (`signoff/pending`) |
+| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 (partition), 24 of 24 (top) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Setup, func and shift, slow, extracted | 0 | partition +0.339 ns, top +0.126 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Hold, every mode and corner | 0 | partition +0.091 ns, top +0.007 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Flat timing, both levels with SPEF, both modes and corners | 0 | func slow: `feN_frame` into the frame number misses setup by up to 0.227 ns (15 endpoints); every other path meets, hold +0.007 ns (fast), boundary hold +0.089 ns | own `flat_timing`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | missed, in `signoff/pending` |
+| Minimum pulse width at register and SRAM clock pins | no violation | @PULSE@ | own `pulse_width`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | @PULSESTATE@ |
+| Slew, capacitance, fanout, port buffers | library and specification limits | all met at both levels; top worst capacitance 281.4 fF (300), fanout 8 (8) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Partition utilization | 52% | 52.5% (own `utilization`, passing range 51% to 53%) | own `utilization`, channel-p8-eco10 | f658bd7 | met |
+| Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-v5-eco1 | f658bd7 | met |
+| Static IR drop, partition, VDD / VSS | 1.5% | 0.09% / 0.09% | signoff-channel-9 | 45540ef | met |
+| Static IR drop, top, VDD / VSS | 1.5% | 0.82% / 0.81% | signoff-top-12 | f658bd7 | met |
+| Static IR drop per rail, both levels added | 3% | VDD 0.90%, VSS 0.90% (sums of the rows above) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Die outline, fixed at RTL freeze | 4,360 x 2,180 um (9,504,800 um2) | 9,504,800 um2 | signoff-top-12 | f658bd7 | met |
+| Aspect ratio | about 2:1 | 2.00 | signoff-top-12 | f658bd7 | met |
+| Partition outline, fixed at RTL freeze | 1,040 x 1,760 um (1,830,400 um2) | 1,830,400 um2 | signoff-channel-9 | 45540ef | met |
+| Pin sides | partitions in a row on the south edge with the front-end buses in channel order, AXI4-Lite and AXI4-Stream north, clocks and reset mid-west | as specified | signoff-top-12 (placement) | f658bd7 | met |
+| Layers | partitions Metal1 to Metal5 and TopMetal1, the top adds TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 (partition) and TopMetal2 (top) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| DRC, partition | no marker | none, 862 rules | signoff-channel-9 | 45540ef | met |
+| LVS, partition | clean | clean | signoff-channel-9 | 45540ef | met |
+| DRC, top | no marker | none on the 590 main rules; the extra rules are left out, as at any release over 10,000 cells | signoff-top-12 | f658bd7 | met |
+| LVS, top | clean | clean, with the partition taken from its run | signoff-top-12 | f658bd7 | met |
+| Antenna | clean | none at either level | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
+| Cells per partition, synthesized, sign-off count | 54,000 (1.5 x 36,000) | 30,827 (28,804 without buffers and ties); the plan's estimate was 18,000 | signoff-channel-9 | 45540ef | met |
+| Cells per partition, placed |  | 35,049 (sign-off's count) | signoff-channel-9 | 45540ef | recorded |
+| Cells at the top, synthesized, sign-off count | 42,000 (1.5 x 28,000) | 29,530 (27,045 without buffers and ties); the plan's estimate was 14,000 | signoff-top-12 | f658bd7 | met |
+| Cells at the top, placed |  | 38,224 (sign-off's count) | signoff-top-12 | f658bd7 | recorded |
+| Placed cells, whole chip | about 86,000 | 178,420 (4 x 35,049 + 38,224) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | over the estimate |
+| SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-12 | f658bd7 | met |
+| Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS with `--record` (signoff-channel-10); the clean run failed only `record` | signoff-channel-9, signoff-channel-10 | 45540ef | met |
+| Sign-off verdict, top | SIGNOFF PASS | not reached: `mutants` open; `record` and `levels` failed before the record was renewed | signoff-top-12 | f658bd7 | open |
 
 The template length stays at 64 taps. It is the only length from 32 to 96 whose
 early and late halves are each one 16-cycle half-period of the dither, which a
