@@ -198,6 +198,7 @@ corners. The own checks on ``top-v5-eco1`` with ``channel-p8-eco10``::
     RESULT scan_shift PASS 8 chains, lengths 496..497
     RESULT scan_shift PASS 48 chains, lengths 230..497
     RESULT flat_timing FAIL -0.227
+    RESULT pulse_width PASS 3.220
 
 Insertion is 2.456 ns on ``core_clk``, 1.688 ns on ``cfg_clk`` and 4.093 to
 4.330 ns on the channel clocks, with skews of 0.359, 0.211 and 0.450 ns.

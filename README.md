@@ -108,7 +108,7 @@ stands unconfirmed until a run records it.
 | Setup, func and shift, slow, extracted | 0 | partition +0.339 ns, top +0.126 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
 | Hold, every mode and corner | 0 | partition +0.091 ns, top +0.007 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
 | Flat timing, both levels with SPEF, both modes and corners | 0 | func slow: `feN_frame` into the frame number misses setup by up to 0.227 ns (15 endpoints); every other path meets, hold +0.007 ns (fast), boundary hold +0.089 ns | own `flat_timing`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | missed, in `signoff/pending` |
-| Minimum pulse width at register and SRAM clock pins | no violation | @PULSE@ | own `pulse_width`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | @PULSESTATE@ |
+| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.22 ns | own `pulse_width`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
 | Slew, capacitance, fanout, port buffers | library and specification limits | all met at both levels; top worst capacitance 281.4 fF (300), fanout 8 (8) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
 | Partition utilization | 52% | 52.5% (own `utilization`, passing range 51% to 53%) | own `utilization`, channel-p8-eco10 | f658bd7 | met |
 | Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-v5-eco1 | f658bd7 | met |
