@@ -235,16 +235,21 @@ sign-off's extraction, so they need no script of the project.
      - ``sg13g2_buf_4``
 
 In ``shift`` every port has 8.0 ns (20% of 40 ns). Every switching port has a
-buffer of its own. At these budgets the top meets setup by
-+0.467 ns and hold by +0.041 ns (``signoff-top-10``), and flat across both
-levels by +0.287 ns and +0.041 ns (own ``flat_timing``, ``top-v4-eco1`` with
-``channel-eco10``). Slack per interface is not in the records.
+buffer of its own. At these budgets the top meets setup by +0.126 ns and
+hold by +0.007 ns on the partition's views (``signoff-top-12``). Flat across
+both levels, hold is met by +0.007 ns, but ``feN_frame`` misses setup into
+the partition's frame number by up to 0.227 ns at the slow corner (own
+``flat_timing``, ``top-v5-eco1`` with ``channel-p8-eco10``), because the
+top's port buffer on it is a ``buf_1``. The front-end must therefore launch
+``feN_frame`` 0.23 ns inside its 3.0 ns budget until that buffer is made
+stronger. Slack per interface is not in the records.
 
 Scan has 48 chains, each in one clock domain. Bits [31:0] are the
 partitions' (8 per channel, channel 0 in [7:0]), [37:32] the top's
 ``core_clk`` chains, [39:38] its ``cfg_clk`` chains and [41:40] to [47:46]
-two per channel clock. The partition's chains hold 489 or 490 flops and the
-top's 230 to 490 (own ``scan_shift``, ``channel-eco10`` and ``top-v4-eco1``).
+two per channel clock. The partition's chains hold 496 or 497 flops and the
+top's 230 to 497 (own ``scan_shift``, ``channel-p8-eco10`` and
+``top-v5-eco1``).
 ``scan_en`` and ``test_mode`` must be tied low in normal operation, and
 ``scan_out`` is low while ``test_mode`` is low.
 

@@ -698,4 +698,6 @@ pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gat
 speed) and ``mutants.rst`` (mutation runs). The pictures are
 ``dcr_channel_place.png`` (channel-p7), ``pitcairn_dcr_place.png`` (top-p9),
 ``dcr_channel_route.png`` (channel-eco10, fill cells left out) and
-``pitcairn_dcr_route.png`` (top-v1-eco4).
+``pitcairn_dcr_route.png`` (top-v5-eco1, cell density of the routed top).
+``signoff_pass8_excerpt.txt`` holds the check lines of the eighth pass's
+sign-off runs.
