@@ -585,8 +585,9 @@ Clock trees and budgets
      - Plan
    * - ``ch_clk`` insertion, pin to flop
      - 4.6 ns
-     - up to 1.5 ns of top trunk to the partition pin and 2.15 ns of
-       partition tree
+     - the top trunk to the partition pin, padded in every channel to the
+       farthest partition's and to at least 1.8 ns (2.2 ns in ``top-v5``),
+       and 2.15 ns of partition tree
    * - ``core_clk`` and ``cfg_clk`` insertion
      - 2.7 ns
      - 1.4 ns of trunk to the farthest flop, 0.3 ns of clock gate and 0.3 ns
