@@ -693,6 +693,25 @@ unless a row says otherwise.
      - power 175.66 mW
      - ``pass8.rst``
 
+   * - signoff-channel-11 (``bbd388a``, on channel-p8-eco10)
+     - whole sign-off: SIGNOFF PASS
+     - +0.339
+     - 0
+     - +0.091
+     -
+     - 0 (sign-off, 862 rules)
+     - record passed
+     - ``pass8.rst``
+   * - signoff-top-14 (``bbd388a``, on top-v5-eco1)
+     - whole sign-off: SIGNOFF OPEN, ``mutants`` open
+     - +0.126
+     - 0
+     - +0.007
+     -
+     - 0 (sign-off, 590 main rules)
+     - record and levels passed
+     - ``pass8.rst``
+
 Other records: ``signoff_pass6_excerpt.txt`` (the check lines of the sixth pass's sign-off and release runs), ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
 pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are

@@ -225,6 +225,13 @@ partition's mean), so the flat input delay is 4.010 ns against sign-off's
 front-end inputs at the top would mend the first. Hold passes flat at both
 corners (+0.007 ns fast, boundary +0.089 ns).
 
-Not run in this pass: the kit's antenna deck without diode credit, and
+With the renewed record, sign-off of ``bbd388a`` on the same databases gave
+SIGNOFF PASS at the partition (``signoff-channel-11``, 30 checks) and
+SIGNOFF OPEN at the top (``signoff-top-14``: 30 checks pass, ``levels`` and
+``record`` among them, ``mutants`` open). The commits after ``bbd388a``
+change only documents and records.
+
+Not run in this pass: the kit's antenna deck without diode credit, a ``make
+signoff`` from a clean checkout of the final commit, and
 ``signoff run --release``, which cannot pass while ``signoff/pending`` holds
 a row.

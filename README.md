@@ -53,9 +53,12 @@ partition or the top before its ECO round changed between the two commits.
 
 The new survivor moves the stop acknowledge one channel cycle earlier, after
 the root gate has closed, and no port-level test found its effect
-(`doc/verification.rst`, Mutants that survive). A `make signoff` of the final
-commit has not been run: with the renewed record and the mended ECO round it
-is expected to end SIGNOFF PASS at the partition and SIGNOFF OPEN at the top.
+(`doc/verification.rst`, Mutants that survive). Sign-off of `bbd388a`, whose
+later commits change only documents and records, on the same databases gave
+**SIGNOFF PASS** at the partition (`signoff-channel-11`, 30 checks) and
+**SIGNOFF OPEN** at the top (`signoff-top-14`: 30 checks pass, `record` and
+`levels` among them, and `mutants` is open). A `make signoff` of the final
+commit from a clean checkout has not been run.
 
 **Release 1.1 is signed off** (tag `v1.1` on `78ec55f`'s records,
 `runs/pass6.rst`: `signoff-channel-8`, `signoff-top-7`, `release-channel-2`,
@@ -132,8 +135,8 @@ stands unconfirmed until a run records it.
 | Cells at the top, placed |  | 38,224 (sign-off's count) | signoff-top-12 | f658bd7 | recorded |
 | Placed cells, whole chip | about 86,000 | 178,420 (4 x 35,049 + 38,224) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | over the estimate |
 | SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-12 | f658bd7 | met |
-| Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS with `--record` (signoff-channel-10); the clean run failed only `record` | signoff-channel-9, signoff-channel-10 | 45540ef | met |
-| Sign-off verdict, top | SIGNOFF PASS | not reached: `mutants` open; `record` and `levels` failed before the record was renewed | signoff-top-12 | f658bd7 | open |
+| Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (signoff-channel-11, on the clean run's database); the clean run failed only `record` | signoff-channel-9, signoff-channel-11 | 45540ef, bbd388a | met |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF OPEN (signoff-top-14): every check passes but `mutants`, which is open | signoff-top-12, signoff-top-14 | f658bd7, bbd388a | open |
 
 The template length stays at 64 taps. It is the only length from 32 to 96 whose
 early and late halves are each one 16-cycle half-period of the dither, which a
