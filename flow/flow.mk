@@ -257,7 +257,8 @@ TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_
 # at the fast corner on sign-off's extraction, and the extraction left one
 # SRAM tie pin off its net. The round repairs hold to a small margin on that
 # extraction and mends the partly extracted nets, and leaves slew and
-# capacitance as the flow repaired them. Sign-off's extraction run
+# capacitance as the flow repaired them, but for the size-1 drivers below.
+# Sign-off's extraction run
 # fails on such a net but still writes every corner's SPEF, which the round
 # needs, so only a missing SPEF stops the target.
 #
@@ -273,7 +274,12 @@ TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/eco
 # resizer's first cell swap on it stopped the session with signal 11 in the
 # global router's callback (GlobalRouter::addDirtyNet from swapMaster). The
 # routed top meets setup at sign-off before the round, so its margin is 0.
+#
+# Size-1 drivers within 20% of their capacitance limit, or on an SRAM
+# input, take size 2 before the round's edits: the reroute moved two nets
+# over their limits at sign-off (top-v6-eco1).
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.05 ECO_ANTENNA_ITERS=3 ECO_REPAIR_DESIGN=0 \
+  ECO_WEAK_DRIVER_MARGIN=20 \
   ECO_FULL_REROUTE=1 CLOCK_ROUTING_LAYERS=Metal4-Metal5 \
   ECO_SRAM_BUFFERS=0 ECO_PORT_SKIP=* ECO_PARTIAL_NETS=1 \
   ECO_SLOW_SPEF=$(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \

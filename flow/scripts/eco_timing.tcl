@@ -24,7 +24,8 @@
 # extraction for each corner; ECO_ROUTE_ESTIMATE, which repairs slew and
 # capacitance again on a global route of the edited nets; ECO_HOLD_MARGIN,
 # in ns; ECO_PARTIAL_NETS, which mends nets that the extraction reaches
-# only in part; and ECO_REPAIR_DESIGN, below.
+# only in part; ECO_WEAK_DRIVER_MARGIN, which sizes up size-1 drivers near
+# their limits; and ECO_REPAIR_DESIGN, below.
 proc eco_setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
@@ -87,6 +88,48 @@ proc touched_nets { block before } {
     dict set touched $name $net
   }
   return $touched
+}
+
+# Size-1 drivers near their limits (ECO_WEAK_DRIVER_MARGIN, in percent)
+# A round that routes the whole level again moves each net's load and slew
+# on sign-off's extraction. On the top (top-v6-eco1) a buf_1 on a 910 um net
+# went from 0.30 to 0.304 pF against its 0.3 pF limit, and a buf_1 on the
+# search SRAM's address from 0.53 to 0.60 ns of slew against the SRAM's
+# 0.595 ns. Before any edit, every buffer or inverter of size 1 whose
+# extracted load is over that limit less the margin, or that drives an input
+# of a kit SRAM, whose slew limit is a quarter of the cells', takes size 2.
+proc size_drivers_near_limits { block margin } {
+  set limit [expr {0.3e-12 * (1 - $margin / 100.0)}]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(sg13g2_(buf|inv))_1$} $master -> base] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set sram 0
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && [string match RM_IHPSG13_* [[[$load getInst] getMaster] getName]] } {
+          set sram 1
+        }
+      }
+      set load [[get_nets -of_objects [get_pins [sta_pin_name $iterm]]] capacitance [sta::cmd_scene] max]
+      if { $sram || $load > $limit } {
+        replace_cell [get_cells [$inst getName]] ${base}_2
+        utl::info FLW 22 [format "%s (%s) drives %.0f fF%s: %s_2." [$inst getName] $master [expr {$load * 1e15}] \
+          [expr {$sram ? " into an SRAM" : ""}] $base]
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 23 "$resized size-1 drivers near their limits resized."
+}
+if { [eco_setting ECO_WEAK_DRIVER_MARGIN ""] ne "" } {
+  size_drivers_near_limits $block [eco_setting ECO_WEAK_DRIVER_MARGIN ""]
 }
 
 # Pins that the extraction leaves off their net
