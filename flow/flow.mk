@@ -277,9 +277,12 @@ TOP_ECO = $(TOP_BUILD)/results/ihp-sg13g2/pitcairn_dcr/eco
 #
 # Size-1 drivers within 20% of their capacitance limit, or on an SRAM
 # input, take size 2 before the round's edits: the reroute moved two nets
-# over their limits at sign-off (top-v6-eco1).
+# over their limits at sign-off (top-v6-eco1). Drivers of partition pins
+# get the partition's assumed drive (drivers.mk).
+include $(FLOW_DIR)/pitcairn_dcr/drivers.mk
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.05 ECO_ANTENNA_ITERS=3 ECO_REPAIR_DESIGN=0 \
-  ECO_WEAK_DRIVER_MARGIN=20 \
+  ECO_WEAK_DRIVER_MARGIN=20 PARTITION_INPUT_DRIVER=$(PARTITION_INPUT_DRIVER) \
+  PARTITION_INPUT_WEAKER="$(PARTITION_INPUT_WEAKER)" \
   ECO_FULL_REROUTE=1 CLOCK_ROUTING_LAYERS=Metal4-Metal5 \
   ECO_SRAM_BUFFERS=0 ECO_PORT_SKIP=* ECO_PARTIAL_NETS=1 \
   ECO_SLOW_SPEF=$(TOP_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \

@@ -76,13 +76,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 # Each SRAM input gets a tie cell of its own (antenna, see the tie script)
 export TIE_MACRO_PINS_ALONE = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/resize_post.tcl
-# The partition's constraints time its inputs as driven by an sg13g2_buf_4.
-# The port buffers into its front-end pins were sg13g2_buf_1, which took
-# 0.54 ns at the slow corner into the partition's wire and slowed its first
-# buffer by 0.17 ns, so that the flat chip missed setup into the frame
-# number by up to 0.227 ns (top-v5-eco1). Those buffers now get that drive.
-export PARTITION_INPUT_DRIVER = sg13g2_buf_4
-export PARTITION_INPUT_WEAKER = sg13g2_buf_1 sg13g2_buf_2
+# Drivers of partition pins, at the resize step (see drivers.mk)
+include $(FLOW_DIR)/pitcairn_dcr/drivers.mk
+export PARTITION_INPUT_DRIVER PARTITION_INPUT_WEAKER
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 # Sign-off extracts with 12% more capacitance at the slow corner and 12%
 # less at the fast one, and a hold margin of 0.05 ns left a scan input

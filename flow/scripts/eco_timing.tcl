@@ -25,7 +25,8 @@
 # capacitance again on a global route of the edited nets; ECO_HOLD_MARGIN,
 # in ns; ECO_PARTIAL_NETS, which mends nets that the extraction reaches
 # only in part; ECO_WEAK_DRIVER_MARGIN, which sizes up size-1 drivers near
-# their limits; and ECO_REPAIR_DESIGN, below.
+# their limits; PARTITION_INPUT_DRIVER and PARTITION_INPUT_WEAKER, as at the
+# top's resize step; and ECO_REPAIR_DESIGN, below.
 proc eco_setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
@@ -130,6 +131,11 @@ proc size_drivers_near_limits { block margin } {
 }
 if { [eco_setting ECO_WEAK_DRIVER_MARGIN ""] ne "" } {
   size_drivers_near_limits $block [eco_setting ECO_WEAK_DRIVER_MARGIN ""]
+}
+# At the top, buffers and inverters that repair added after placement on
+# partition pins get the partition's assumed drive, as at the resize step
+if { [eco_setting PARTITION_INPUT_DRIVER ""] ne "" } {
+  source [file dirname [info script]]/partition_input_drivers.tcl
 }
 
 # Pins that the extraction leaves off their net

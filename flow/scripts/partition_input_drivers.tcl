@@ -1,65 +1,64 @@
-# Port buffers into partition pins
+# Drivers of partition pins
 #
 # The partition times each of its inputs as driven by the cell that its
-# constraints name (set_driving_cell). The flow's port buffering gives every
-# input port an sg13g2_buf_1, and where that buffer drives a partition pin
-# whose net runs on inside the partition, the pin's edge is slower than the
-# partition was closed with. Each buffer between an input port and a
-# partition pin is therefore made at least as strong as that cell.
-# PARTITION_INPUT_DRIVER names it, and PARTITION_INPUT_WEAKER lists the
-# buffers that count as weaker.
+# constraints name (set_driving_cell, PARTITION_INPUT_DRIVER). The flow's
+# port buffering gives every input port an sg13g2_buf_1, and repair at
+# placement buffers the long nets from the register file to the partitions
+# with buf_1 too. Where such a buffer drives a partition pin whose net runs
+# on inside the partition, the pin's edge is slower than the partition was
+# closed with, and the top's own long wire to the pin comes near the
+# buffer's 0.3 pF limit. Each buffer or inverter that drives a partition pin
+# and is weaker than that cell (PARTITION_INPUT_WEAKER) takes its size.
 
 proc size_partition_input_drivers {} {
   set driver $::env(PARTITION_INPUT_DRIVER)
   set weaker $::env(PARTITION_INPUT_WEAKER)
-  set block [ord::get_db_block]
-  if { [[ord::get_db] findMaster $driver] eq "NULL" } {
+  if { ![regexp {_(\d+)$} $driver -> drive] } {
+    utl::error FLW 1203 "Partition input driver $driver has no drive strength in its name."
+  }
+  set db [ord::get_db]
+  if { [$db findMaster $driver] eq "NULL" } {
     utl::error FLW 1201 "Partition input driver $driver is not a cell of the library."
   }
+  set block [ord::get_db_block]
   set sized 0
   set kept 0
-  foreach bterm [$block getBTerms] {
-    if { [$bterm getIoType] ne "INPUT" } {
+  set done [dict create]
+  foreach partition [$block getInsts] {
+    if { ![$partition isBlock] } {
       continue
     }
-    set net [$bterm getNet]
-    if { $net eq "NULL" } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
+    foreach pin [$partition getITerms] {
+      set net [$pin getNet]
+      if { ![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
         continue
       }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { ![string match sg13g2_buf_* $master] } {
-        continue
-      }
-      set output [$inst findITerm X]
-      set load_net [$output getNet]
-      if { $load_net eq "NULL" } {
-        continue
-      }
-      set to_partition 0
-      foreach load [$load_net getITerms] {
-        if { [$load isInputSignal] && [[$load getInst] isBlock] } {
-          set to_partition 1
+      foreach source [$net getITerms] {
+        if { ![$source isOutputSignal] } {
+          continue
         }
-      }
-      if { !$to_partition } {
-        continue
-      }
-      if { [lsearch -exact $weaker $master] >= 0 } {
-        replace_cell [$inst getName] $driver
-        incr sized
-      } else {
-        incr kept
+        set inst [$source getInst]
+        set master [[$inst getMaster] getName]
+        if { ![regexp {^(sg13g2_(buf|inv))_\d+$} $master -> base] || [dict exists $done [$inst getName]] } {
+          continue
+        }
+        dict set done [$inst getName] 1
+        if { [lsearch -exact $weaker $master] >= 0 } {
+          set stronger ${base}_$drive
+          if { [$db findMaster $stronger] eq "NULL" } {
+            utl::error FLW 1204 "No cell $stronger for $master."
+          }
+          replace_cell [$inst getName] $stronger
+          incr sized
+        } else {
+          incr kept
+        }
       }
     }
   }
-  puts "Partition input drivers: $sized port buffers sized to $driver, $kept already as strong"
+  puts "Partition input drivers: $sized buffers and inverters sized to drive $drive, $kept already as strong"
   if { $sized + $kept == 0 } {
-    utl::error FLW 1202 "No port buffer drives a partition pin."
+    utl::error FLW 1202 "No buffer or inverter drives a partition pin."
   }
 }
 

@@ -1,7 +1,7 @@
 # Setup repair at placement
 
-# At the top, the port buffers into partition pins first get the drive that
-# the partition's constraints assume.
+# At the top, the buffers and inverters that drive partition pins first get
+# the drive that the partition's constraints assume.
 if { [info exists ::env(PARTITION_INPUT_DRIVER)] } {
   source [file join [file dirname [info script]] partition_input_drivers.tcl]
 }
