@@ -91,15 +91,15 @@ proc touched_nets { block before } {
   return $touched
 }
 
-# Size-1 drivers near their limits (ECO_WEAK_DRIVER_MARGIN, in percent)
-# A round that routes the whole level again moves each net's load and slew
-# on sign-off's extraction. On the top (top-v6-eco1) a buf_1 on a 910 um net
-# went from 0.30 to 0.304 pF against its 0.3 pF limit, and a buf_1 on the
-# search SRAM's address from 0.53 to 0.60 ns of slew against the SRAM's
-# 0.595 ns. Before any edit, every buffer or inverter of size 1 whose
-# extracted load is over that limit less the margin, or that drives an input
-# of a kit SRAM, whose slew limit is a quarter of the cells', takes size 2.
-proc size_drivers_near_limits { block margin } {
+# Weak drivers on long extracted wires
+# repair_design judges a net by its Steiner tree, which on this partition
+# can read half the extracted wire, so a buf_1 fanning out 380 um across
+# both spans kept 278 fF. A buffer or inverter of size 1 whose
+# extracted load is over its library limit (0.3 pF) less the margin takes
+# size 2. Nets that this round edited have no valid SPEF and are left to the
+# repair below. With sram_inputs, one that drives an SRAM input does too.
+proc size_weak_drivers { block before margin { sram_inputs 0 } } {
+  set edited [touched_nets $block $before]
   set limit [expr {0.3e-12 * (1 - $margin / 100.0)}]
   set resized 0
   foreach inst [$block getInsts] {
@@ -109,28 +109,40 @@ proc size_drivers_near_limits { block margin } {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+      if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $edited [$net getName]] } {
         continue
       }
       set sram 0
-      foreach load [$net getITerms] {
-        if { [$load isInputSignal] && [string match RM_IHPSG13_* [[[$load getInst] getMaster] getName]] } {
-          set sram 1
+      if { $sram_inputs } {
+        foreach load [$net getITerms] {
+          if { [$load isInputSignal] && [string match RM_IHPSG13_* [[[$load getInst] getMaster] getName]] } {
+            set sram 1
+          }
         }
       }
       set load [[get_nets -of_objects [get_pins [sta_pin_name $iterm]]] capacitance [sta::cmd_scene] max]
       if { $sram || $load > $limit } {
         replace_cell [get_cells [$inst getName]] ${base}_2
-        utl::info FLW 22 [format "%s (%s) drives %.0f fF%s: %s_2." [$inst getName] $master [expr {$load * 1e15}] \
+        utl::info FLW 14 [format "%s (%s) drives %.0f fF%s: %s_2." [$inst getName] $master [expr {$load * 1e15}] \
           [expr {$sram ? " into an SRAM" : ""}] $base]
         incr resized
       }
     }
   }
-  utl::info FLW 23 "$resized size-1 drivers near their limits resized."
+  utl::info FLW 15 "$resized weak drivers resized."
 }
+
+# Size-1 drivers near their limits (ECO_WEAK_DRIVER_MARGIN, in percent)
+# A round that routes the whole level again moves each net's load and slew
+# on sign-off's extraction. On the top (top-v6-eco1) a buf_1 on a 910 um net
+# went from 0.30 to 0.304 pF against its 0.3 pF limit, and a buf_1 on the
+# search SRAM's address from 0.53 to 0.60 ns of slew against the SRAM's
+# 0.595 ns. Before any edit, every buffer or inverter of size 1 whose
+# extracted load is over that limit less the margin, or that drives an input
+# of a kit SRAM, whose slew limit is a quarter of the cells', takes size 2
+# (size_weak_drivers, above).
 if { [eco_setting ECO_WEAK_DRIVER_MARGIN ""] ne "" } {
-  size_drivers_near_limits $block [eco_setting ECO_WEAK_DRIVER_MARGIN ""]
+  size_weak_drivers $block $before [eco_setting ECO_WEAK_DRIVER_MARGIN ""] 1
 }
 # At the top, buffers and inverters that repair added after placement on
 # partition pins get the partition's assumed drive, as at the resize step
@@ -536,38 +548,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN 0.1] -verbose
 if { [eco_setting ECO_PORTS_AFTER_REPAIR 0] } {
   buffer_ports $block
-}
-
-# Weak drivers on long extracted wires
-# repair_design judges a net by its Steiner tree, which on this partition
-# can read half the extracted wire, so a buf_1 fanning out 380 um across
-# both spans kept 278 fF. A buffer or inverter of size 1 whose
-# extracted load is over its library limit (0.3 pF) less the margin takes
-# size 2. Nets that this round edited have no valid SPEF and are left to the
-# repair below.
-proc size_weak_drivers { block before margin } {
-  set edited [touched_nets $block $before]
-  set limit [expr {0.3e-12 * (1 - $margin / 100.0)}]
-  set resized 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if { ![regexp {^(sg13g2_(buf|inv))_1$} $master -> base] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $edited [$net getName]] } {
-        continue
-      }
-      set load [[get_nets -of_objects [get_pins [sta_pin_name $iterm]]] capacitance [sta::cmd_scene] max]
-      if { $load > $limit } {
-        replace_cell [get_cells [$inst getName]] ${base}_2
-        utl::info FLW 14 [format "%s (%s) drives %.0f fF: %s_2." [$inst getName] $master [expr {$load * 1e15}] $base]
-        incr resized
-      }
-    }
-  }
-  utl::info FLW 15 "$resized weak drivers resized."
 }
 
 # Slew and capacitance on a global route of the edited nets
