@@ -14,8 +14,8 @@ registers do is specified in the interface document. This note covers what
 the chip needs in order to place, clock, supply and drive the block.
 
 The figures come from the routed partition ``channel-p8-eco10``, the routed
-top ``top-v5-eco1`` and their sign-off runs ``signoff-channel-9`` and
-``signoff-top-12``. The partition passes every check. The top passes every
+top ``top-v7-eco1`` and their sign-off runs ``signoff-channel-9`` and
+``signoff-top-17``. The partition passes every check. The top passes every
 check of timing, layout and the decks, but not the mutation bar, so it is not
 signed off. Figures of other runs name them.
 
@@ -25,7 +25,7 @@ Outline and pins
 The LEF obstructs every layer that the block uses over its whole outline,
 Metal1 to TopMetal2, so the chip routes nothing across it. Signals use
 Metal2 to Metal5 at both levels. Positions below are those of the floorplan
-that ``top-v5-eco1`` was built from, with the origin at the lower left corner. The
+that ``top-v7-eco1`` was built from, with the origin at the lower left corner. The
 LEF is the reference for every pin.
 
 .. list-table::
@@ -109,7 +109,7 @@ Insertion delay
 The specification has the front-end and DMA neighbours balanced to
 2.7 ns of insertion on ``core_clk`` and ``cfg_clk`` and 4.6 ns on ``ch_clkN``
 through the partition. We measured the flat chip with both levels'
-parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-v5-eco1``
+parasitics at the slow corner (own ``insertion_delay_skew`` on ``top-v7-eco1``
 with ``channel-p8-eco10``):
 
 .. list-table::
@@ -124,27 +124,27 @@ with ``channel-p8-eco10``):
    * - ``core_clk``
      - DMA on AXI4-Stream
      - 2.7
-     - 2.276
-     - 2.456
-     - 0.359
+     - 2.245
+     - 2.416
+     - 0.363
    * - ``cfg_clk``
      - host on AXI4-Lite
      - 2.7
-     - 1.596
-     - 1.688
-     - 0.211
+     - 1.607
+     - 1.686
+     - 0.207
    * - ``ch_clkN``
      - front-end N
      - 4.6
-     - 3.770 to 3.996 over the four channels
-     - 4.093 to 4.330
+     - 3.796 to 3.965 over the four channels
+     - 4.110 to 4.307
      - 0.450 in every channel
 
 Insertion is the latest register or SRAM clock pin, and skew the spread from
 the earliest, both from late arrivals with the 5% derate, so these means lie
 above sign-off's midway figures in Port timing. The top pads each channel's
 clock root until its partition pin sees the clock as late as the farthest
-one, which brings the four channels within 0.23 ns of each other. The neighbours are taken to be balanced to the limits, so at
+one, which brings the four channels within 0.20 ns of each other. The neighbours are taken to be balanced to the limits, so at
 the slow corner their registers are clocked 2.7 ns or 4.6 ns after our clock
 pins, later than our own mean arrival. The port budgets below count from that
 point (see Port timing). A neighbour clocked earlier than the limit takes the
@@ -164,7 +164,7 @@ minimum, which the specification gives as zero. An input may therefore change
 right at the neighbour's edge, and an output holds until that edge. The
 scan ports face the chip's test access, which the specification does not
 balance, and count from our mean arrival. On the signed-off layout
-(``signoff-top-12``) the differences are:
+(``signoff-top-17``) the differences are:
 
 .. list-table::
    :header-rows: 1
@@ -173,23 +173,23 @@ balance, and count from our mean arrival. On the signed-off layout
      - Our mean arrival, slow / fast (ns)
      - Neighbour later by, slow / fast (ns)
    * - ``core_clk``
-     - 2.168 / 1.024
-     - 0.532 / 0.326
+     - 2.138 / 1.007
+     - 0.562 / 0.343
    * - ``cfg_clk``
-     - 1.520 / 0.726
-     - 1.180 / 0.624
+     - 1.530 / 0.729
+     - 1.170 / 0.621
    * - ``ch_clk0``
-     - 3.933 / 1.803
-     - 0.667 / 0.497
+     - 3.860 / 1.772
+     - 0.740 / 0.528
    * - ``ch_clk1``
-     - 3.778 / 1.745
-     - 0.822 / 0.555
+     - 3.888 / 1.799
+     - 0.712 / 0.501
    * - ``ch_clk2``
-     - 3.838 / 1.786
-     - 0.762 / 0.514
+     - 3.843 / 1.795
+     - 0.757 / 0.505
    * - ``ch_clk3``
-     - 3.771 / 1.755
-     - 0.829 / 0.545
+     - 3.839 / 1.810
+     - 0.761 / 0.490
 
 The hand-off constraints carry each clock's mean at both corners, measured on
 sign-off's extraction, so they need no script of the project.
@@ -235,21 +235,23 @@ sign-off's extraction, so they need no script of the project.
      - ``sg13g2_buf_4``
 
 In ``shift`` every port has 8.0 ns (20% of 40 ns). Every switching port has a
-buffer of its own. At these budgets the top meets setup by +0.126 ns and
-hold by +0.007 ns on the partition's views (``signoff-top-12``). Flat across
-both levels, hold is met by +0.007 ns, but ``feN_frame`` misses setup into
-the partition's frame number by up to 0.227 ns at the slow corner (own
-``flat_timing``, ``top-v5-eco1`` with ``channel-p8-eco10``), because the
-top's port buffer on it is a ``buf_1``. The front-end must therefore launch
-``feN_frame`` 0.23 ns inside its 3.0 ns budget until that buffer is made
-stronger. Slack per interface is not in the records.
+buffer of its own, and every buffer or inverter of the top that drives a
+partition pin has at least the partition's assumed drive, ``sg13g2_buf_4``.
+At these budgets the top meets setup by +0.068 ns and hold by +0.040 ns on
+the partition's views (``signoff-top-17``). Flat across both levels, setup
+is met by +0.068 ns and hold by +0.040 ns, and paths through a partition pin
+by +0.230 ns (``feN_frame`` into the frame number, slow) and +0.096 ns (hold,
+fast) (own ``flat_timing``, ``top-v7-eco1`` with ``channel-p8-eco10``). The
+port buffer on ``feN_frame`` takes 0.24 ns into the partition's 0.1 pF at
+the slow corner, where the partition allows 0.2 ns for it. Slack per
+interface is not in the records.
 
 Scan has 48 chains, each in one clock domain. Bits [31:0] are the
 partitions' (8 per channel, channel 0 in [7:0]), [37:32] the top's
 ``core_clk`` chains, [39:38] its ``cfg_clk`` chains and [41:40] to [47:46]
 two per channel clock. The partition's chains hold 496 or 497 flops and the
 top's 230 to 497 (own ``scan_shift``, ``channel-p8-eco10`` and
-``top-v5-eco1``).
+``top-v7-eco1``).
 ``scan_en`` and ``test_mode`` must be tied low in normal operation, and
 ``scan_out`` is low while ``test_mode`` is low.
 
@@ -384,8 +386,8 @@ other feed is counted.
      - Metal1 rails, TopMetal1 straps 2.2 um wide at 50.4 um, TopMetal2 straps over everything
      - both ends of every TopMetal2 strap
      - 1.5%
-     - 0.82% / 0.81%
-     - ``signoff-top-12``
+     - 0.82% / 0.83%
+     - ``signoff-top-17``
    * - Partition
      - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps 2.2 um wide at 50.4 um
      - 1,435 points where the top's TopMetal2 straps cross its TopMetal1
@@ -394,8 +396,8 @@ other feed is counted.
      - ``signoff-channel-9``
 
 The specification's 3% per rail is shared as 1.5% for each level, because
-the drops of the two levels add. Together they come to 0.90% on VDD and
-0.90% on VSS. The drop in the chip's own grid up to the strap ends is not
+the drops of the two levels add. Together they come to 0.91% on VDD and
+0.92% on VSS. The drop in the chip's own grid up to the strap ends is not
 part of either figure. Rows that no TopMetal1 strap reaches are blocked, so
 no cell draws current far along a Metal1 rail.
 
@@ -409,8 +411,8 @@ Power
      - Power (mW)
      - Run
    * - Whole block (``pitcairn_dcr``), each partition at its own figure
-     - 175.7
-     - ``signoff-top-12``
+     - 175.9
+     - ``signoff-top-17``
    * - One partition (``dcr_channel``)
      - 30.76
      - ``signoff-channel-9``

@@ -765,3 +765,14 @@ The partition's port budgets follow from the top's:
      - 10.5
      - the top's 8.0 (20% of 40 ns) plus 2.5 for the longest route across the
        top
+
+The partition's constraints drive every input with ``sg13g2_buf_4``. At the
+top, every buffer or inverter that drives a partition pin has at least that
+drive: the front-end's port buffers and placement's repeaters on the
+register file's nets are sized up at the resize step, and the top's ECO
+round does the same for buffers that repair added later
+(``flow/pitcairn_dcr/drivers.mk``). With a ``buf_1`` there, the port
+buffer took 0.54 ns of the 0.2 ns that the table gives it, and the flat chip
+missed setup from ``feN_frame`` into the frame number. Registers and gates
+of the top that drive partition pins keep their own sizes and are timed with
+them against the partition's views.

@@ -278,7 +278,14 @@ The survivors, and the reason that no short test reaches them:
        root gate has closed, and the interface gives only an upper bound for
        a stop. A probe of settings writes 0 to 6 cfg cycles after a stop
        write, 64 stops at varied phases for each, answered the same with and
-       without it.
+       without it. By reasoning, not by a run: with ``ch_clkN`` at the core
+       period, as the bench runs channels 1 and 3, every step that a cfg
+       write starts spans an even number of channel cycles, so for a stop of
+       an idle channel the early acknowledge reaches the cfg synchronizer
+       between the same two cfg edges as the right one. It shows, one cfg
+       cycle early, only after a drain that ends an odd number of channel
+       cycles later, and then only to a test that knows the stop's exact
+       length, which no statement of the interface fixes.
    * - Template handshake ``tmpl_valid`` inverted (top)
      - The channel side then writes the last tap that it received in every
        cycle but the one in which a new tap arrives, which it writes a cycle

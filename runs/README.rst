@@ -20,8 +20,13 @@ sign-off's extraction, with their ECO rounds ``top-v2-eco1`` and
 ``top-v3-eco1`` and ``top-v4-eco1``. The eighth pass rebuilt both levels with
 the staggered span bins, reset-free tap registers and port budgets from the
 neighbours' clocks: ``channel-p8-eco10`` is its partition after the nine ECO
-rounds, ``top-v5`` its top and ``top-v5-eco1`` the top after its ECO round. A
-sign-off row whose stage names checks ran only those.
+rounds, ``top-v5`` its top and ``top-v5-eco1`` the top after its ECO round.
+The ninth pass rebuilt only the top, on ``channel-p8-eco10``: ``top-v6`` with
+port buffers of the partition's assumed drive, ``top-v6-eco1`` and
+``top-v6-eco2`` its ECO rounds without and with the sizing of size-1 drivers
+near their limits, and ``top-v7`` with every driver of a partition pin at that
+drive, ``top-v7-eco1`` after its ECO round. A sign-off row whose stage names
+checks ran only those.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
@@ -80,7 +85,7 @@ unless a row says otherwise.
    * - channel-r1
      - global route after the clock tree (stopped)
      - -0.000 against a 0.05 margin
-     - 
+     -
      - repaired (224 buffers)
      - 95
      - not run
@@ -145,7 +150,7 @@ unless a row says otherwise.
      - -0.188
      - -0.37 (4 endpoints)
      - met / met
-     - 
+     -
      - 0 (sign-off, 862 rules)
      - 51.8%
      - ``signoff_pass1.rst``
@@ -154,7 +159,7 @@ unless a row says otherwise.
      - +0.015
      - 0
      - met / +0.018 (fast)
-     - 
+     -
      - 0 (sign-off, 862 rules)
      - 51.9%
      - ``signoff_pass2.rst``
@@ -165,7 +170,7 @@ unless a row says otherwise.
      - not recorded
      - 685
      - not run
-     - 
+     -
      - ``top_placement.rst``
    * - top-p8
      - detailed placement
@@ -199,27 +204,27 @@ unless a row says otherwise.
      - met
      - 0
      - -0.051 fast (1 scan endpoint)
-     - 
+     -
      - decks not finished
-     - 
+     -
      - ``signoff_pass1.rst``
    * - signoff-top-2 (on top-r1, GDS merged with channel-eco4)
      - whole sign-off, func and shift, the kit's main DRC rules: SIGNOFF FAIL (LVS ran before the partition's run ended)
      - +0.381
      - 0
      - -0.051 fast (1 scan endpoint)
-     - 
+     -
      - 0 (sign-off, 590 main rules)
-     - 
+     -
      - ``signoff_pass2.rst``
    * - signoff-top-lvs2 (on the same GDS)
      - LVS and levels alone, after signoff-channel-3
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - LVS clean
-     - 
+     -
      - ``signoff_pass2.rst``
    * - top-eco1 (on top-r1)
      - GDS after the ECO (fifth try); checked by five sign-off checks alone
@@ -233,7 +238,7 @@ unless a row says otherwise.
    * - channel-eco5 (on channel-eco4)
      - GDS after the fourth ECO round
      - -0.044 (sign-off)
-     - 
+     -
      - +0.166 / +0.038 (sign-off)
      - 0
      - 0
@@ -242,11 +247,11 @@ unless a row says otherwise.
    * - channel-eco6 (on channel-eco5)
      - GDS after the fifth ECO round
      - -0.043 (sign-off)
-     - 
+     -
      - +0.067 (sign-off, fast)
      - 0
      - 0
-     - 
+     -
      - ``channel_eco5.rst``
    * - channel-eco7 (on channel-eco6)
      - GDS after the sixth ECO round
@@ -262,18 +267,18 @@ unless a row says otherwise.
      - +0.237
      - 0
      - +0.165 / +0.068
-     - 
+     -
      - 0 (sign-off, 862 rules)
      - 51.97%
      - ``signoff_pass3.rst``
    * - top-r2, first trial
      - global route (stopped), scan groups over the SRAMs
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 217
      - not run
-     - 
+     -
      - ``top_floorplan2.rst``
    * - top-r2
      - GDS, second floorplan
@@ -289,8 +294,8 @@ unless a row says otherwise.
      - +0.398
      - 0
      - +0.017 (worst)
-     - 
-     - 
+     -
+     -
      - IR 0.72%
      - ``signoff_pass3.rst``
    * - signoff-top-3 (on top-r2, GDS merged with channel-eco7)
@@ -298,33 +303,33 @@ unless a row says otherwise.
      - +0.398
      - 0
      - +0.017
-     - 
+     -
      - 0 (sign-off, 590 main rules)
-     - 
+     -
      - ``signoff_pass3.rst``
    * - signoff-top-lvs3 (on the same GDS)
      - LVS and levels alone, after signoff-channel-4
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - LVS clean, levels pass
-     - 
+     -
      - ``signoff_pass3.rst``
    * - top-eco2 (on top-r2)
      - GDS after the ECO, flow report only
      - +0.48 (flow)
      - 0
-     - 
+     -
      - 0
      - 0 (router)
      - 10 fanout pins up to 34 loads
      - ``signoff_pass3.rst``
    * - top-r3 (top-r2 from the tree on)
      - GDS; clock split after the tree, undone later in the flow
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - 0
      - same 10 fanout pins
@@ -403,8 +408,8 @@ unless a row says otherwise.
      - ``rebuild_pass4.rst``
    * - top-b2 (on channel-eco10's views)
      - GDS; sign-off whole run stopped after slack and electrical
-     - 
-     - 
+     -
+     -
      - -0.108 slow / -0.058 fast (sign-off)
      - 0
      - 0
@@ -444,7 +449,7 @@ unless a row says otherwise.
      - +0.076
      -
      - 0 (sign-off, 862 rules)
-     - 
+     -
      - ``rebuild_pass4.rst``
    * - release-top-1 (on top-b4)
      - ``signoff run --release``: SIGNOFF PASS
@@ -484,8 +489,8 @@ unless a row says otherwise.
      - ``pass5.rst``
    * - top-v1-eco2
      - ECO without capacitance repair, incremental route; sign-off subset
-     - 
-     - 
+     -
+     -
      - -0.067 fast (sign-off, 36 nets open)
      -
      - 36 opens, 72 minimum-area (sign-off routing)
@@ -712,11 +717,66 @@ unless a row says otherwise.
      - record and levels passed
      - ``pass8.rst``
 
+   * - top-v6 (``b46a05d``, on channel-p8-eco10)
+     - routed, 124 port buffers into partition pins at ``buf_4``
+     - +0.45 (sign-off's extraction, in the ECO session)
+     - 0
+     - -0.03 (same)
+     - 0
+     - 0
+     -
+     - ``pass9.rst``
+   * - signoff-top-15 (on top-v6-eco1)
+     - stopped during ``mutants``; ``electrical`` failed
+     - met
+     - 0
+     - met
+     -
+     - 0 (sign-off, 590 main rules)
+     - ``place14292`` 303.8 fF (300), SRAM address slew 0.597 ns (0.5952)
+     - ``pass9.rst``
+   * - signoff-top-16 (``c6dc4be``, on top-v6-eco2, the checks that read the layout)
+     - SIGNOFF FAIL: ``electrical``, ``record`` (setup), ``goals`` (bench not run)
+     - +0.476
+     - 0
+     - +0.041
+     -
+     - 0 (sign-off, 590 main rules)
+     - ``place14296`` 302.6 fF (300)
+     - ``pass9.rst``
+   * - top-v7 (``c187140``, on channel-p8-eco10)
+     - routed, 202 drivers of partition pins at drive 4
+     - +0.09 (sign-off's extraction, in the ECO session)
+     - 0
+     - -0.08 (same)
+     - 0
+     - 0
+     -
+     - ``pass9.rst``
+   * - top-v7-eco1 (ECO round, 3 more drivers at drive 4, hold)
+     - routed, ECO round
+     - -0.11 (flow extraction after the round)
+     -
+     - +0.04 (same)
+     - 0
+     - 0
+     - 38,267 placed cells
+     - ``pass9.rst``
+   * - signoff-top-17 (``c187140``, on top-v7-eco1, with channel-p8-eco10)
+     - whole sign-off: SIGNOFF OPEN, ``mutants`` open; ``record`` and ``levels`` pass
+     - +0.068
+     - 0
+     - +0.040
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.83%, power 175.94 mW
+     - ``pass9.rst``
+
 Other records: ``signoff_pass6_excerpt.txt`` (the check lines of the sixth pass's sign-off and release runs), ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
 pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are
 ``dcr_channel_place.png`` (channel-p7), ``pitcairn_dcr_place.png`` (top-p9),
 ``dcr_channel_route.png`` (channel-eco10, fill cells left out) and
-``pitcairn_dcr_route.png`` (top-v5-eco1, cell density of the routed top).
-``signoff_pass8_excerpt.txt`` holds the check lines of the eighth pass's
-sign-off runs.
+``pitcairn_dcr_route.png`` (top-v7-eco1, cell density of the routed top).
+``signoff_pass8_excerpt.txt`` and ``signoff_pass9_excerpt.txt`` hold the
+check lines of the eighth and ninth passes' sign-off runs.

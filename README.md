@@ -9,7 +9,7 @@ firmware controls the block over AXI4-Lite. The design has two levels: the
 channel partition `dcr_channel`, hardened once and placed four times, and the
 top `pitcairn_dcr`.
 
-![Routed top (top-v5-eco1), cell density with the partitions in a row over the south band of port buffers](runs/pitcairn_dcr_route.png)
+![Routed top (top-v7-eco1), cell density with the partitions in a row over the south band of port buffers](runs/pitcairn_dcr_route.png)
 
 The specification is `doc/interface.rst` (ports, registers, records) with
 `doc/plan.rst` (structure, floorplan, clocks, constraints); the review of the
@@ -18,47 +18,41 @@ plan is `doc/design_review.rst` and the test plan `doc/verification.rst`.
 ## Status
 
 **The current design is not signed off, and release 1.2 is not made.** The
-eighth pass (`runs/pass8.rst`) mends three faults of release 1.1: span-bin
+eighth pass (`runs/pass8.rst`) mended three faults of release 1.1: span-bin
 groups that skipped frames on a free stream after every placement, a chip
 reset during a template write that could write a tap of the other echo, and
 port budgets counted from the block's own clock arrival instead of from the
 neighbours', which are balanced to the insertion limits. It rebuilt both
-levels in one `make signoff` from a clean checkout of `45540ef` with an empty
-build folder. The top's ECO round crashed there, so the round was mended
-(`f658bd7`) and run again in the same build folder, followed by the top's
-sign-off, the hand-off views and the own checks. Nothing that builds the
-partition or the top before its ECO round changed between the two commits.
+levels in one `make signoff` from a clean checkout of `45540ef`. The ninth
+pass (`runs/pass9.rst`) mends the flat timing miss that it left: every
+buffer or inverter of the top that drives a partition pin now has the
+partition's assumed drive (`sg13g2_buf_4`), and the top's ECO round sizes
+up size-1 drivers near their limits. The top was rebuilt from `c187140` on
+the partition of the eighth pass's clean run, whose inputs did not change.
+The later commits merge that sizing into the ECO round's existing procedure
+without changing what it does (checked on `top-v7`'s database, not by a new
+layout) and change documents and records.
 
-- Partition (`signoff-channel-9`, the clean run): every check passes but
-  `record`, whose excepted-endpoint count moved from 1,528 to 1,520 with the
-  reset-free tap registers. Setup +0.339 ns, hold +0.091 ns, 30.76 mW, IR
-  0.09%, DRC clean on all 862 rules. Sign-off with `--record` on the same
-  database (`signoff-channel-10`) gave **SIGNOFF PASS** and renewed
-  `runs/signoff.csv`.
-- Own checks: every one passes but `flat_timing`. In the flat chip the
-  front-end marker `feN_frame` misses setup into the frame number by up to
-  0.227 ns, although sign-off on the partition's views passes it. The top's
-  port buffer there is a `buf_1` that drives 0.10 pF into the partition, and
-  sign-off's mean clock arrival sees only the top's registers of a channel
-  clock, 0.18 ns later than the flat mean over the partition's registers
-  too. The miss stands in `signoff/pending`.
-- Top (`signoff-top-12`, after the ECO round): every timing, layout and deck
-  check passes, with setup +0.126 ns and hold +0.007 ns at the budgets from
-  the neighbours' clocks, 175.66 mW, IR 0.82% and DRC clean on the 590 main
-  rules. `record` fails on the setup figure, which the new budgets moved from
-  +0.586 ns, and `levels` on the partition's report of the clean run; the
-  record is renewed by `signoff-top-13`. Its mutation run catches 25 of 30
-  mutants against 26, which stands in `signoff/pending`, so the top's verdict
-  is at best **SIGNOFF OPEN** and no `--release` run can pass.
+- Partition (`channel-p8-eco10`, clean run of `45540ef`): **SIGNOFF PASS**
+  (`signoff-channel-11`, 30 checks, on that database with the later
+  records). Setup +0.339 ns, hold +0.091 ns, 30.76 mW, IR 0.09%, DRC clean
+  on all 862 rules.
+- Top (`top-v7-eco1`, `signoff-top-17`): **SIGNOFF OPEN**. 30 checks pass,
+  `record` and `levels` among them, with setup +0.068 ns and hold
+  +0.040 ns at the budgets from the neighbours' clocks, 175.94 mW, IR 0.83%
+  and DRC clean on the 590 main rules. Its mutation run catches 25 of 30
+  mutants against 26, which stands in `signoff/pending`, so no `--release`
+  run can pass.
+- Own checks on `top-v7-eco1` with `channel-p8-eco10`: all pass. The flat
+  chip meets setup by +0.068 ns and hold by +0.040 ns; `feN_frame` into the
+  frame number, -0.227 ns on `top-v5-eco1`, now meets by +0.230 ns.
 
-The new survivor moves the stop acknowledge one channel cycle earlier, after
-the root gate has closed, and no port-level test found its effect
-(`doc/verification.rst`, Mutants that survive). Sign-off of `bbd388a`, whose
-later commits change only documents and records, on the same databases gave
-**SIGNOFF PASS** at the partition (`signoff-channel-11`, 30 checks) and
-**SIGNOFF OPEN** at the top (`signoff-top-14`: 30 checks pass, `record` and
-`levels` among them, and `mutants` is open). A `make signoff` of the final
-commit from a clean checkout has not been run.
+The survivor that the mutation run added in the eighth pass moves the stop
+acknowledge one channel cycle earlier, after the root gate has closed, and
+no test of the interface found its effect (`doc/verification.rst`, Mutants
+that survive). A `make signoff` of `c187140` from a clean checkout has not
+finished in this pass, so the top's figures come from its build on the
+eighth pass's partition.
 
 **Release 1.1 is signed off** (tag `v1.1` on `78ec55f`'s records,
 `runs/pass6.rst`: `signoff-channel-8`, `signoff-top-7`, `release-channel-2`,
@@ -67,8 +61,8 @@ commit from a clean checkout has not been run.
 The RTL is frozen with T = 64, the partition outline at 1,040 x 1,760 um and
 the die at 4,360 x 2,180 um (see `doc/plan.rst`, RTL freeze). How the block
 is placed, clocked, supplied and driven in the chip is in
-`doc/integration.rst`. `signoff/pending` holds two rows, the top's mutation
-score and the flat timing of `feN_frame`. The cell counts are compared with the specification's estimates in
+`doc/integration.rst`. `signoff/pending` holds one row, the top's mutation
+score. The cell counts are compared with the specification's estimates in
 the table, which are not limits. The top's DRC runs the
 kit's main rules and leaves out its extra ones, as sign-off does at a release
 over 10,000 cells, with the reason in `signoff/pitcairn_dcr.toml`. The
@@ -79,64 +73,64 @@ stands unconfirmed until a run records it.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| `core_clk` period, func | 7.5 ns (133.3 MHz) | 7.5 ns | signoff-top-12 | f658bd7 | met |
-| `cfg_clk` period, func, edges aligned with `core_clk` | 15.0 ns (66.7 MHz) | 15.0 ns, timed together with `core_clk` | signoff-top-12 | f658bd7 | met |
-| `ch_clk0` to `ch_clk3` period, func | 7.499 ns (133.3 MHz, +100 ppm) | 7.499 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Every clock in shift | 40 ns (25 MHz) | 40 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Setup uncertainty, `core_clk` and `ch_clk` | 0.25 ns | 0.25 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Setup uncertainty, `cfg_clk` | 0.45 ns | 0.45 ns | signoff-top-12 | f658bd7 | met |
-| Hold uncertainty | 0.05 ns | 0.05 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| On-chip variation | 5% | 5% on cells and nets | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Front-end sample input delay, `ch_clkN` | 3.0 ns after the front-end's clock, 4.6 ns after the pin | 3.0 ns plus 0.67 to 0.83 ns (slow) over our mean, setup and hold met | signoff-top-12 | f658bd7 | met |
-| Phase command output delay, `ch_clkN` | 3.4 ns, hold to the front-end's clock | 3.4 ns, minimum -0.50 to -0.55 ns (fast) from our mean, setup and hold met | signoff-top-12 | f658bd7 | met |
-| AXI4-Stream input and output delay, `core_clk` | 3.75 ns, from the DMA's clock at 2.7 ns | 3.75 ns plus 0.53 ns (slow) at the input, minimum -0.33 ns (fast) at the outputs, setup and hold met | signoff-top-12 | f658bd7 | met |
-| AXI4-Lite input and output delay, `cfg_clk` | 8.25 ns, from the host's clock at 2.7 ns | 8.25 ns plus 1.18 ns (slow) at the inputs, minimum -0.62 ns (fast) at the outputs, setup and hold met | signoff-top-12 | f658bd7 | met |
-| Insertion delay, `core_clk` | 2.7 ns | 2.456 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
-| Insertion delay, `cfg_clk` | 2.7 ns | 1.688 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
-| Insertion delay, `ch_clk` through the partition | 4.6 ns | 4.093 to 4.330 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
-| Skew, `core_clk` | 0.5 ns | 0.359 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
-| Skew, `cfg_clk` | 0.5 ns | 0.211 ns | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
-| Skew, `ch_clk` through the partition | 0.6 ns | 0.450 ns in every channel | own `insertion_delay_skew`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
-| Recovery and removal, slow and fast corners with OCV | 0 | met at both levels (sign-off's recovery and removal items; the figures are in its reports, in no run record) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` in signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Throughput over four channels | 8 samples per cycle | 8.000 | bench `test=workload` in signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Acceptance run length | 40,000 core cycles | 39,000 | case file of `test=acceptance`; every bench run within 40,000 (at most 39,500) by sign-off's goal in signoff-top-12 | f658bd7 | met |
+| `core_clk` period, func | 7.5 ns (133.3 MHz) | 7.5 ns | signoff-top-17 | c187140 | met |
+| `cfg_clk` period, func, edges aligned with `core_clk` | 15.0 ns (66.7 MHz) | 15.0 ns, timed together with `core_clk` | signoff-top-17 | c187140 | met |
+| `ch_clk0` to `ch_clk3` period, func | 7.499 ns (133.3 MHz, +100 ppm) | 7.499 ns | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Every clock in shift | 40 ns (25 MHz) | 40 ns | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Setup uncertainty, `core_clk` and `ch_clk` | 0.25 ns | 0.25 ns | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Setup uncertainty, `cfg_clk` | 0.45 ns | 0.45 ns | signoff-top-17 | c187140 | met |
+| Hold uncertainty | 0.05 ns | 0.05 ns | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| On-chip variation | 5% | 5% on cells and nets | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Front-end sample input delay, `ch_clkN` | 3.0 ns after the front-end's clock, 4.6 ns after the pin | 3.0 ns plus 0.71 to 0.76 ns (slow) over our mean, setup and hold met | signoff-top-17 | c187140 | met |
+| Phase command output delay, `ch_clkN` | 3.4 ns, hold to the front-end's clock | 3.4 ns, minimum -0.49 to -0.53 ns (fast) from our mean, setup and hold met | signoff-top-17 | c187140 | met |
+| AXI4-Stream input and output delay, `core_clk` | 3.75 ns, from the DMA's clock at 2.7 ns | 3.75 ns plus 0.56 ns (slow) at the input, minimum -0.34 ns (fast) at the outputs, setup and hold met | signoff-top-17 | c187140 | met |
+| AXI4-Lite input and output delay, `cfg_clk` | 8.25 ns, from the host's clock at 2.7 ns | 8.25 ns plus 1.17 ns (slow) at the inputs, minimum -0.62 ns (fast) at the outputs, setup and hold met | signoff-top-17 | c187140 | met |
+| Insertion delay, `core_clk` | 2.7 ns | 2.416 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
+| Insertion delay, `cfg_clk` | 2.7 ns | 1.686 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
+| Insertion delay, `ch_clk` through the partition | 4.6 ns | 4.110 to 4.307 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
+| Skew, `core_clk` | 0.5 ns | 0.363 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
+| Skew, `cfg_clk` | 0.5 ns | 0.207 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
+| Skew, `ch_clk` through the partition | 0.6 ns | 0.450 ns in every channel | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
+| Recovery and removal, slow and fast corners with OCV | 0 | met at both levels (sign-off's recovery and removal items; the figures are in its reports, in no run record) | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` in signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Throughput over four channels | 8 samples per cycle | 8.000 | bench `test=workload` in signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Acceptance run length | 40,000 core cycles | 39,000 | case file of `test=acceptance`; every bench run within 40,000 (at most 39,500) by sign-off's goal in signoff-top-17 | c187140 | met |
 | Acceptance stops and restarts per channel | at least 5, at random phase, under full load | 5, 5, 6 and 8 (channels 0 to 3) planned by the case file; the bench's count (its `INFO chN: S stops, R restarts` line) is in no run record | bench `test=acceptance` | 651bc93 | met by the schedule |
-| Acceptance results against the model | running channels bit for bit, restarted ones from their first full frame | `BENCH PASS` | bench `test=acceptance` in signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Span bins on a free stream | no group skips a frame | every group's records exactly `A` frames apart; first records staggered by `g mod 4` | bench `test=readout` and `test=workload` in signoff-top-12 | f658bd7 | met |
+| Acceptance results against the model | running channels bit for bit, restarted ones from their first full frame | `BENCH PASS` | bench `test=acceptance` in signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Span bins on a free stream | no group skips a frame | every group's records exactly `A` frames apart; first records staggered by `g mod 4` | bench `test=readout` and `test=workload` in signoff-top-17 | c187140 | met |
 | Templates through a chip reset | no tap changes that no write addressed | none in four orders of register clearing | own `make template-reset` | f658bd7 | met |
-| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.5% | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 25 of 30 and 16 of 20 | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | open at the top (`signoff/pending`) |
-| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 (partition), 24 of 24 (top) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Setup, func and shift, slow, extracted | 0 | partition +0.339 ns, top +0.126 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Hold, every mode and corner | 0 | partition +0.091 ns, top +0.007 ns | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Flat timing, both levels with SPEF, both modes and corners | 0 | func slow: `feN_frame` into the frame number misses setup by up to 0.227 ns (15 endpoints); every other path meets, hold +0.007 ns (fast), boundary hold +0.089 ns | own `flat_timing`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | missed, in `signoff/pending` |
-| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.22 ns | own `pulse_width`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
-| Slew, capacitance, fanout, port buffers | library and specification limits | all met at both levels; top worst capacitance 281.4 fF (300), fanout 8 (8) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Partition utilization | 52% | 52.5% (own `utilization`, passing range 51% to 53%) | own `utilization`, channel-p8-eco10 | f658bd7 | met |
-| Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-v5-eco1 | f658bd7 | met |
+| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.5% | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 25 of 30 and 16 of 20 | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | open at the top (`signoff/pending`) |
+| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 (partition), 24 of 24 (top) | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Setup, func and shift, slow, extracted | 0 | partition +0.339 ns, top +0.068 ns | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Hold, every mode and corner | 0 | partition +0.091 ns, top +0.040 ns | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Flat timing, both levels with SPEF, both modes and corners | 0 | setup +0.068 ns (slow), through a partition pin +0.230 ns (`feN_frame`); hold +0.040 ns (fast), through a partition pin +0.096 ns | own `flat_timing`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
+| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.23 ns | own `pulse_width`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
+| Slew, capacitance, fanout, port buffers | library and specification limits | all met at both levels; at the top the nearest are a partition antenna diode at 2.27 ns of slew (2.51), an SRAM output at 28.8 fF (64) and fanout 8 (8) | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Partition utilization | 52% | 52.5% (own `utilization`, passing range 51% to 53%) | own `utilization`, channel-p8-eco10 | c187140 | met |
+| Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-v7-eco1 | c187140 | met |
 | Static IR drop, partition, VDD / VSS | 1.5% | 0.09% / 0.09% | signoff-channel-9 | 45540ef | met |
-| Static IR drop, top, VDD / VSS | 1.5% | 0.82% / 0.81% | signoff-top-12 | f658bd7 | met |
-| Static IR drop per rail, both levels added | 3% | VDD 0.90%, VSS 0.90% (sums of the rows above) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Die outline, fixed at RTL freeze | 4,360 x 2,180 um (9,504,800 um2) | 9,504,800 um2 | signoff-top-12 | f658bd7 | met |
-| Aspect ratio | about 2:1 | 2.00 | signoff-top-12 | f658bd7 | met |
+| Static IR drop, top, VDD / VSS | 1.5% | 0.82% / 0.83% | signoff-top-17 | c187140 | met |
+| Static IR drop per rail, both levels added | 3% | VDD 0.91%, VSS 0.92% (sums of the rows above) | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Die outline, fixed at RTL freeze | 4,360 x 2,180 um (9,504,800 um2) | 9,504,800 um2 | signoff-top-17 | c187140 | met |
+| Aspect ratio | about 2:1 | 2.00 | signoff-top-17 | c187140 | met |
 | Partition outline, fixed at RTL freeze | 1,040 x 1,760 um (1,830,400 um2) | 1,830,400 um2 | signoff-channel-9 | 45540ef | met |
-| Pin sides | partitions in a row on the south edge with the front-end buses in channel order, AXI4-Lite and AXI4-Stream north, clocks and reset mid-west | as specified | signoff-top-12 (placement) | f658bd7 | met |
-| Layers | partitions Metal1 to Metal5 and TopMetal1, the top adds TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 (partition) and TopMetal2 (top) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
+| Pin sides | partitions in a row on the south edge with the front-end buses in channel order, AXI4-Lite and AXI4-Stream north, clocks and reset mid-west | as specified | signoff-top-17 (placement) | c187140 | met |
+| Layers | partitions Metal1 to Metal5 and TopMetal1, the top adds TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 (partition) and TopMetal2 (top) | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
 | DRC, partition | no marker | none, 862 rules | signoff-channel-9 | 45540ef | met |
 | LVS, partition | clean | clean | signoff-channel-9 | 45540ef | met |
-| DRC, top | no marker | none on the 590 main rules; the extra rules are left out, as at any release over 10,000 cells | signoff-top-12 | f658bd7 | met |
-| LVS, top | clean | clean, with the partition taken from its run | signoff-top-12 | f658bd7 | met |
-| Antenna | clean | none at either level | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | met |
-| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, top-v5-eco1 with channel-p8-eco10 | f658bd7 | met |
+| DRC, top | no marker | none on the 590 main rules; the extra rules are left out, as at any release over 10,000 cells | signoff-top-17 | c187140 | met |
+| LVS, top | clean | clean, with the partition taken from its run | signoff-top-17 | c187140 | met |
+| Antenna | clean | none at either level | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | met |
+| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
 | Cells per partition, synthesized, sign-off count | 54,000 (1.5 x 36,000) | 30,827 (28,804 without buffers and ties); the plan's estimate was 18,000 | signoff-channel-9 | 45540ef | met |
 | Cells per partition, placed |  | 35,049 (sign-off's count) | signoff-channel-9 | 45540ef | recorded |
-| Cells at the top, synthesized, sign-off count | 42,000 (1.5 x 28,000) | 29,530 (27,045 without buffers and ties); the plan's estimate was 14,000 | signoff-top-12 | f658bd7 | met |
-| Cells at the top, placed |  | 38,224 (sign-off's count) | signoff-top-12 | f658bd7 | recorded |
-| Placed cells, whole chip | about 86,000 | 178,420 (4 x 35,049 + 38,224) | signoff-channel-9, signoff-top-12 | 45540ef, f658bd7 | over the estimate |
-| SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-12 | f658bd7 | met |
+| Cells at the top, synthesized, sign-off count | 42,000 (1.5 x 28,000) | 29,530 (27,045 without buffers and ties); the plan's estimate was 14,000 | signoff-top-17 | c187140 | met |
+| Cells at the top, placed |  | 38,267 (sign-off's count) | signoff-top-17 | c187140 | recorded |
+| Placed cells, whole chip | about 86,000 | 178,463 (4 x 35,049 + 38,267) | signoff-channel-9, signoff-top-17 | 45540ef, c187140 | over the estimate |
+| SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-17 | c187140 | met |
 | Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (signoff-channel-11, on the clean run's database); the clean run failed only `record` | signoff-channel-9, signoff-channel-11 | 45540ef, bbd388a | met |
-| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF OPEN (signoff-top-14): every check passes but `mutants`, which is open | signoff-top-12, signoff-top-14 | f658bd7, bbd388a | open |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF OPEN (signoff-top-17): every check passes but `mutants`, which is open | signoff-top-17 | c187140 | open |
 
 The template length stays at 64 taps. It is the only length from 32 to 96 whose
 early and late halves are each one 16-cycle half-period of the dither, which a
