@@ -14,8 +14,9 @@ registers do is specified in the interface document. This note covers what
 the chip needs in order to place, clock, supply and drive the block.
 
 The figures come from the routed partition ``channel-p8-eco10``, the routed
-top ``top-v7-eco1`` and their sign-off runs ``signoff-channel-9`` and
-``signoff-top-17``. The partition passes every check. The top passes every
+top ``top-v7-eco1`` and their sign-off runs ``signoff-channel-12`` and
+``signoff-top-18``, all from one ``make signoff`` of ``c187140`` from a clean
+checkout. The partition passes every check. The top passes every
 check of timing, layout and the decks, but not the mutation bar, so it is not
 signed off. Figures of other runs name them.
 
@@ -164,7 +165,7 @@ minimum, which the specification gives as zero. An input may therefore change
 right at the neighbour's edge, and an output holds until that edge. The
 scan ports face the chip's test access, which the specification does not
 balance, and count from our mean arrival. On the signed-off layout
-(``signoff-top-17``) the differences are:
+(``signoff-top-18``) the differences are:
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +239,7 @@ In ``shift`` every port has 8.0 ns (20% of 40 ns). Every switching port has a
 buffer of its own, and every buffer or inverter of the top that drives a
 partition pin has at least the partition's assumed drive, ``sg13g2_buf_4``.
 At these budgets the top meets setup by +0.068 ns and hold by +0.040 ns on
-the partition's views (``signoff-top-17``). Flat across both levels, setup
+the partition's views (``signoff-top-18``). Flat across both levels, setup
 is met by +0.068 ns and hold by +0.040 ns, and paths through a partition pin
 by +0.230 ns (``feN_frame`` into the frame number, slow) and +0.096 ns (hold,
 fast) (own ``flat_timing``, ``top-v7-eco1`` with ``channel-p8-eco10``). The
@@ -387,13 +388,13 @@ other feed is counted.
      - both ends of every TopMetal2 strap
      - 1.5%
      - 0.82% / 0.83%
-     - ``signoff-top-17``
+     - ``signoff-top-18``
    * - Partition
      - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps 2.2 um wide at 50.4 um
      - 1,435 points where the top's TopMetal2 straps cross its TopMetal1
      - 1.5%
      - 0.09% / 0.09%
-     - ``signoff-channel-9``
+     - ``signoff-channel-12``
 
 The specification's 3% per rail is shared as 1.5% for each level, because
 the drops of the two levels add. Together they come to 0.91% on VDD and
@@ -412,10 +413,10 @@ Power
      - Run
    * - Whole block (``pitcairn_dcr``), each partition at its own figure
      - 175.9
-     - ``signoff-top-17``
+     - ``signoff-top-18``
    * - One partition (``dcr_channel``)
      - 30.76
-     - ``signoff-channel-9``
+     - ``signoff-channel-12``
 
 Both figures are sign-off's, at the typical corner, with the activity of the
 gate-level bench run ``test=workload``. That run loads templates for both

@@ -772,6 +772,34 @@ unless a row says otherwise.
      - IR 0.83%, power 175.94 mW
      - ``pass9.rst``
 
+   * - channel-p8-eco10 and top-v7-eco1 (clean ``make signoff`` of ``c187140``)
+     - both levels routed with their ECO rounds; DEFs byte for byte those above
+     - +0.068 (top, sign-off)
+     - 0
+     - +0.040 (top, sign-off)
+     - 0
+     - 0
+     - 2 h 48 min at eight threads
+     - ``pass9.rst``
+   * - signoff-channel-12 (clean run of ``c187140``)
+     - whole sign-off: SIGNOFF PASS
+     - +0.339
+     - 0
+     - +0.091
+     -
+     - 0 (sign-off, 862 rules)
+     - IR 0.09%, power 30.76 mW
+     - ``pass9.rst``
+   * - signoff-top-18 (clean run of ``c187140``)
+     - whole sign-off: SIGNOFF OPEN, ``mutants`` open; ``record`` and ``levels`` pass
+     - +0.068
+     - 0
+     - +0.040
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.83%, power 175.94 mW
+     - ``pass9.rst``
+
 Other records: ``signoff_pass6_excerpt.txt`` (the check lines of the sixth pass's sign-off and release runs), ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
 pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench
 speed) and ``mutants.rst`` (mutation runs). The pictures are

@@ -123,6 +123,21 @@ The top's mutation run is unchanged: 25 of 30 against 26 (``signoff-top-17``),
 the same draw and survivors as in the eighth pass. ``doc/verification.rst``
 gives each survivor and why no test of the interface reaches it.
 
+The clean run
+-------------
+
+``make signoff`` then ran from a clean checkout of ``c187140`` with an empty
+build folder, at eight threads, in 2 h 48 min, and every step passed. Its
+routed DEFs are byte for byte those of ``channel-p8-eco10`` (eighth pass) and
+of ``top-v7-eco1`` above, and so are the partition's timing views. Its
+sign-off runs repeat the figures of ``signoff-channel-9`` and
+``signoff-top-17`` to the last digit:
+
+- ``signoff-channel-12``: SIGNOFF PASS, 30 checks, ``record`` among them.
+- ``signoff-top-18``: SIGNOFF OPEN, 30 checks pass, ``mutants`` open.
+- Hand-off constraint checks: all pass, both levels, modes and corners.
+- Own checks: the same seven ``RESULT`` lines as above.
+
 Later commit
 ------------
 
