@@ -51,8 +51,9 @@ The later commits merge the ECO round's new sizing into its existing
 procedure without changing what it does (checked on `top-v7`'s database, not
 by a new layout) and change documents and records. The survivor that the
 mutation run added in the eighth pass moves the stop acknowledge one channel
-cycle earlier, after the root gate has closed, and no test of the interface
-can tell it from the design (`doc/verification.rst`, Mutants that survive).
+cycle earlier, after the root gate has closed. By the reasoning in
+`doc/verification.rst` (Mutants that survive), no test of the interface can
+tell it from the design.
 
 **Release 1.1 is signed off** (tag `v1.1` on `78ec55f`'s records,
 `runs/pass6.rst`: `signoff-channel-8`, `signoff-top-7`, `release-channel-2`,
