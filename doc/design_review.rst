@@ -180,8 +180,8 @@ Second review
      - serious
      - Each group of 16 bins has its own frame count and starts again with the
        first span after its own record. The groups' first records are
-       staggered by ``g mod 4``, so a quarter of them fall due in each frame
-       and a free stream carries them before their bins come round again.
+       staggered by ``g mod 4``, so at most a quarter of them fall due in any
+       one frame and a free stream carries them before their bins come round again.
        Only a group whose record waits behind a stalled stream skips frames.
      - ``test=workload`` and ``test=stalls``: on a free stream each group's
        next record ends exactly ``A`` frames after its previous one.

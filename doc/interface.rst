@@ -219,9 +219,9 @@ An echo placed at ``p`` has the span start pair ``S = clamp(p/2 - 128, 0,
 bins form 32 groups of 16 (group ``g`` holds bins ``16g`` to ``16g + 15``).
 Every group starts at the placement frame ``P``. Group ``g`` completes its
 first record after ``A - (g mod 4)`` frames, with frame ``P + A - 1 - (g mod
-4)``, and every later record after ``A`` frames. So a quarter of the groups
-complete in each frame and their records spread over the stream. A complete
-group's record is queued and the group takes no new frames until the record
+4)``, and every later record after ``A`` frames. So at most a quarter of the
+groups complete in any one frame, and their records spread over the stream. A
+complete group's record is queued and the group takes no new frames until the record
 has left the channel. It starts again, from zero, with the first span that
 reaches its bins after that, which can be before the record reaches the port.
 A record therefore holds consecutive frames, ending with the frame named in
