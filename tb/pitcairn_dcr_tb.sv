@@ -19,6 +19,22 @@ module pitcairn_dcr_tb;
   // A stop write handshakes this many cfg cycles after the negedge that issues it
   localparam int SWEEP_LEAD = 3;
 
+  // Stop drained by a held stream: the hold starts HELD_LEAD_PAIRS before the window pass that
+  // makes the waiting tracking record ends, the stop is written HELD_STOP_PAIRS after it, and
+  // the stream is released HELD_WAIT_CFG cfg cycles after the stop's response.
+  localparam int HELD_LEAD_PAIRS = 60;
+  localparam int HELD_STOP_PAIRS = 150;
+  localparam int HELD_WAIT_CFG = 40;
+  localparam int TRACKING_WORDS = 8;
+  // Edges of ch_clkN from the one that follows the crossing's last pop to the acknowledge (plan,
+  // Stop controller): two stages of the pointer synchronizer make the FIFO read empty, DRAIN
+  // sees it at the next edge and GATE_OFF lasts 2 cycles.
+  localparam int HELD_ACK_EDGES = 5;
+  // cfg edges from the acknowledge to STATUS.STOPPED: the two-stage synchronizer to cfg
+  localparam int HELD_SYNC_STAGES = 2;
+  // The register file takes a read's answer at this many cfg edges after its address handshake
+  localparam int READ_ANSWER_EDGES = 1;
+
   // Case file header
   localparam int H_MAGIC = 0;
   localparam int H_KIND = 1;
@@ -59,6 +75,7 @@ module pitcairn_dcr_tb;
   localparam int EV_STATUS = 6;
   localparam int EV_WAIT = 7;
   localparam int EV_STOP_SWEEP = 8;
+  localparam int EV_STOP_HELD = 9;
   localparam int EV_RESET_TEMPLATE = 10;
   localparam int EV_RESET_STOP = 11;
   localparam int EV_RESET_STREAM = 12;
@@ -581,8 +598,11 @@ module pitcairn_dcr_tb;
     return (lowbias32(noise_seed ^ 32'h5354_4c4c ^ cycle) & 32'hFF) < duty;
   endfunction
 
+  // A stop drained by a held stream forces the stream low while held_stream is set
+  bit held_stream = 0;
+
   always @(negedge core_clk) begin
-    if (clocks_enable) m_axis_tready <= ready_at(core_cycle);
+    if (clocks_enable) m_axis_tready <= !held_stream && ready_at(core_cycle);
   end
 
   always @(posedge core_clk) begin
@@ -1062,6 +1082,243 @@ module pitcairn_dcr_tb;
                                            achieved, offset));
     if (value[2:1] != 0) fail($sformatf("ch%0d: STATUS 0x%0h after a stop, placed bits set", channel, value));
   endtask
+
+  // Stop drained by a held stream
+  //
+  // A tracking record waits in the channel's result FIFO behind a held stream while the stop is
+  // written, so the drain ends when the stream takes the record's last word. With the stream
+  // ready from the record's first word on, the two-entry skid buffer is empty again from the
+  // third word, so the last word leaves the FIFO at the core edge before its handshake (P).
+  // From there the plan's stop controller fixes the acknowledge at the HELD_ACK_EDGES-th edge of
+  // ch_clkN after P, and STATUS.STOPPED follows HELD_SYNC_STAGES cfg edges later (C). A STATUS
+  // read answers the value that the register file takes READ_ANSWER_EDGES cfg edges after its
+  // address handshake, so a read whose answer is taken at C or before must answer 0 and a later
+  // one 1. An acknowledge one channel cycle early moves C one cfg cycle earlier whenever a cfg
+  // edge falls between the 4th and 5th channel edges, which happens when the last word's
+  // handshake lies between two cfg edges; the read whose answer is taken at C tells them apart.
+  bit      held_watch = 0;
+  int      held_channel = 0;
+  bit      held_last_seen = 0;
+  realtime held_last_time;
+  bit      held_extra_word = 0;
+  bit      port_in_record = 0;
+  int      port_channel = 0;
+  realtime ch_edge_time [4][2];
+  realtime ar_handshake_time;
+  int      held_trials = 0;
+  int      held_telling_reads = 0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      port_in_record = 0;
+    end else if (m_axis_tvalid && m_axis_tready) begin
+      if (!port_in_record) port_channel = m_axis_tdata[29:28];
+      if (held_watch && port_channel == held_channel) begin
+        if (held_last_seen) held_extra_word = 1;
+        else if (m_axis_tlast) begin
+          held_last_seen = 1;
+          held_last_time = $realtime;
+        end
+      end
+      port_in_record = !m_axis_tlast;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_edge_time
+    always @(posedge ch_clk[c]) begin
+      ch_edge_time[c][0] = ch_edge_time[c][1];
+      ch_edge_time[c][1] = $realtime;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (s_axil_arvalid && s_axil_arready) ar_handshake_time = $realtime;
+  end
+
+  // between: 1 when the record's last word is to be taken between two cfg edges, 0 on one.
+  // offset: cfg cycles from the release to the first of the back-to-back STATUS reads.
+  task automatic held_stop(input int channel, input int frame, input int between, input int offset);
+    int segment;
+    int candidate;
+    int local_frame;
+    int pass_end;
+    int stall_before;
+    int edge_before;
+    int hold_start;
+    int started;
+    int reads;
+    int seen;
+    bit telling;
+    bit achieved_between;
+    logic [31:0] value;
+    realtime release_edge;
+    realtime last_pop;
+    realtime edges [HELD_ACK_EDGES];
+    realtime status_edge;
+    realtime answer_edge;
+    real     first_one;
+    realtime read_time [$];
+    bit      read_value [$];
+    string   what;
+
+    what = $sformatf("ch%0d held stop %0d", channel, held_trials);
+    segment = current_segment[channel];
+    if (segment < 0 || channel_state[channel] != S_RUNNING || seg_choice[segment] < 0) begin
+      fail($sformatf("case error: %s without a tracking run", what));
+      return;
+    end
+    candidate = seg_choice[segment];
+    local_frame = frame - seg_g0[segment];
+    pass_end = -1;
+    for (int e = 0; e < 2; e++) begin
+      if (echo_placed(segment, candidate, local_frame, e) && pass_end_pair(segment, candidate, local_frame, e) > pass_end) begin
+        pass_end = pass_end_pair(segment, candidate, local_frame, e);
+      end
+    end
+    if (pass_end < HELD_LEAD_PAIRS) begin
+      fail($sformatf("case error: %s, no window pass in frame %0d ends after pair %0d", what, local_frame, HELD_LEAD_PAIRS));
+      return;
+    end
+
+    // Hold the stream before the record is made, then stop the channel behind it
+    wait_position(channel, frame, pass_end - HELD_LEAD_PAIRS);
+    @(posedge core_clk);
+    held_stream = 1;
+    wait_position(channel, frame, pass_end + HELD_STOP_PAIRS);
+    seg_stop_stim[segment] = stim_now[channel];
+    channel_state[channel] = S_STOPPING;
+    phase_reset_allowed[channel] = 1;
+    stall_before = stall_cycles;
+    edge_before = ch_edge[channel];
+    held_channel = channel;
+    held_last_seen = 0;
+    held_extra_word = 0;
+    held_watch = 1;
+    write_expect(channel_register(channel, R_CTRL), 32'h1, OKAY, $sformatf("%s write", what));
+
+    // The record waits in the crossing, so the drain cannot end
+    hold_start = cfg_cycle;
+    while (cfg_cycle - hold_start < HELD_WAIT_CFG) begin
+      read_status(channel, value, started);
+      if (value[0]) fail($sformatf("%s: STOPPED reads 1 while a record waits behind the held stream", what));
+    end
+    if (held_last_seen) fail($sformatf("%s: the record left before the release", what));
+
+    // Release, so that the stream is ready at the record's first word from a chosen core edge on
+    if (between) @(negedge cfg_clk);
+    else @(posedge cfg_clk);
+    held_stream = 0;
+    release_edge = $realtime + period_ns;
+
+    fork
+      // The plan's acknowledge and STATUS edges, counted from the crossing's last pop
+      begin
+        wait (held_last_seen);
+        last_pop = held_last_time - period_ns;
+        seen = 0;
+        for (int k = 0; k < 2; k++) begin
+          if (ch_edge_time[channel][k] > last_pop) begin
+            edges[seen] = ch_edge_time[channel][k];
+            seen++;
+          end
+        end
+        for (int k = seen; k < HELD_ACK_EDGES; k++) begin
+          @(posedge ch_clk[channel]);
+          edges[k] = $realtime;
+        end
+        repeat (HELD_SYNC_STAGES) @(posedge cfg_clk);
+        status_edge = $realtime;
+      end
+      // Back-to-back STATUS reads from a chosen cfg cycle on
+      begin
+        repeat (offset) @(negedge cfg_clk);
+        reads = 0;
+        forever begin
+          read_status(channel, value, started);
+          read_time.push_back(ar_handshake_time);
+          read_value.push_back(value[0]);
+          reads++;
+          if (value[0]) break;
+          if (ch_edge[channel] - edge_before > 1500 + (stall_cycles - stall_before) + 60) begin
+            fail($sformatf("%s: stop not finished after %0d channel cycles", what, ch_edge[channel] - edge_before));
+            break;
+          end
+        end
+      end
+    join
+    held_watch = 0;
+
+    // The record waited alone, the channel clock stays away from the core edges, and the last
+    // word was taken where planned
+    if (held_extra_word) fail($sformatf("case error: %s, more than one record waited", what));
+    foreach (edges[k]) begin
+      if (core_edge_distance(edges[k]) < 0.2) begin
+        fail($sformatf("case error: %s, ch_clk%0d edge %0d within 0.2 ns of a core edge", what, channel, k + 1));
+      end
+    end
+    if (held_last_time - release_edge > (TRACKING_WORDS - 1) * period_ns + 0.001 ||
+        held_last_time - release_edge < (TRACKING_WORDS - 1) * period_ns - 0.001) begin
+      fail($sformatf("%s: last word taken %0.3f ns after the release, expected %0d core cycles", what,
+                     held_last_time - release_edge, TRACKING_WORDS - 1));
+    end
+    achieved_between = !cfg_edge_at(held_last_time);
+    if (achieved_between != between) begin
+      fail($sformatf("%s: last word taken %0s a cfg edge, planned %0s", what, achieved_between ? "between" : "on",
+                     between ? "between" : "on"));
+    end
+
+    // Every read whose answer is taken up to the plan's STATUS edge answers 0, every later one 1
+    telling = 0;
+    first_one = status_edge + (1 - READ_ANSWER_EDGES) * 2.0 * period_ns - held_last_time;
+    foreach (read_time[i]) begin
+      answer_edge = read_time[i] + READ_ANSWER_EDGES * 2.0 * period_ns;
+      if (answer_edge <= status_edge + 0.001 && read_value[i]) begin
+        fail($sformatf("%s: STOPPED reads 1 in a read handshaken %0.1f ns after the last word, per plan from %0.1f ns",
+                       what, read_time[i] - held_last_time, first_one));
+      end
+      if (answer_edge > status_edge + 0.001 && !read_value[i]) begin
+        fail($sformatf("%s: STOPPED reads 0 in a read handshaken %0.1f ns after the last word, per plan 1 from %0.1f ns",
+                       what, read_time[i] - held_last_time, first_one));
+      end
+      if (debug) $display("DEBUG %s: read handshaken %0.1f ns after the last word answers %0d", what,
+                          read_time[i] - held_last_time, read_value[i]);
+      // This read answers 1 if the acknowledge comes one channel cycle early
+      if (answer_edge > status_edge - 0.001 && answer_edge < status_edge + 0.001 &&
+          cfg_interval(edges[HELD_ACK_EDGES - 2]) != cfg_interval(edges[HELD_ACK_EDGES - 1])) begin
+        telling = 1;
+      end
+    end
+    if (telling) held_telling_reads++;
+    held_trials++;
+    $display("INFO %0t ns %s: last word taken %0s a cfg edge, first ch edge %0.3f ns after the last pop, reads from %0d cfg cycles after the release, STOPPED from the read at %0.1f ns after the last word, %0d reads%0s",
+             held_last_time, what, achieved_between ? "between" : "on", edges[0] - last_pop, offset,
+             first_one, reads,
+             telling ? ", one at the last cfg edge before" : "");
+    if (ch_edge[channel] - edge_before > longest_stop) longest_stop = ch_edge[channel] - edge_before;
+    channel_state[channel] = S_STOPPED;
+    stops_done[channel]++;
+  endtask
+
+  // Distance from a time to the nearest core_clk edge; core_clk rises at half a period and then
+  // every period
+  function automatic real core_edge_distance(input realtime t);
+    real phase;
+    phase = t - period_ns / 2.0 - period_ns * $floor((t - period_ns / 2.0) / period_ns);
+    return (phase < period_ns - phase) ? phase : period_ns - phase;
+  endfunction
+
+  // Index of the cfg cycle that holds a time; cfg_clk rises with every other core edge, the first
+  // one included
+  function automatic int cfg_interval(input realtime t);
+    return $rtoi($floor((t - period_ns / 2.0) / (2.0 * period_ns)));
+  endfunction
+
+  // cfg_clk rises at every other core edge, first at the first core edge
+  function automatic bit cfg_edge_at(input realtime t);
+    int index;
+    index = $rtoi((t - period_ns / 2.0) / period_ns + 0.5);
+    return (index % 2) == 0;
+  endfunction
 
   task automatic write_settings(input int channel, input int segment);
     string what;
@@ -1545,6 +1802,8 @@ module pitcairn_dcr_tb;
     return stim_now[channel] > longint'(frame) * FRAME_PAIRS + pair;
   endfunction
 
+  bit register_test_busy = 0;
+
   task automatic run_event(input int index);
     int kind;
     int channel;
@@ -1575,6 +1834,10 @@ module pitcairn_dcr_tb;
       end
     end
 
+    if (register_test_busy && channel != GLOBAL) begin
+      fail($sformatf("case error: ch%0d event of kind %0d during the register test", channel, kind));
+    end
+
     case (kind)
       EV_TEMPLATE: load_template(channel, a0, a1, a2, $sformatf("ch%0d echo %0d template", channel, a0));
       EV_STOP: do_stop(channel);
@@ -1591,11 +1854,16 @@ module pitcairn_dcr_tb;
       end
       EV_WAIT: ;
       EV_STOP_SWEEP: sweep_stop(channel, a1, a0);
+      EV_STOP_HELD: held_stop(channel, frame, a0, a1);
       EV_RESET_TEMPLATE: reset_during_template(a0, a1, a2);
       EV_RESET_STOP: reset_during_stop(a0, a1);
       EV_RESET_STREAM: reset_during_stream(a0);
       EV_RESET_AT: chip_reset(a1);
-      EV_REGISTERS: register_test();
+      EV_REGISTERS: begin
+        register_test_busy = 1;
+        register_test();
+        register_test_busy = 0;
+      end
       default: fail($sformatf("case error: event kind %0d", kind));
     endcase
   endtask
@@ -1708,6 +1976,7 @@ module pitcairn_dcr_tb;
     int period_delta;
     int period_ps;
     int dropped;
+    int held_planned;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.5;
@@ -1813,6 +2082,16 @@ module pitcairn_dcr_tb;
     end
     $display("INFO latest bin record %0d pairs after its last frame, shortest restart %0d channel cycles",
              max_bin_lag, shortest_restart);
+    held_planned = 0;
+    for (int i = 0; i < word(H_EVENT_N); i++) begin
+      if (event_field(i, 0) == EV_STOP_HELD) held_planned++;
+    end
+    if (held_trials != held_planned) fail($sformatf("%0d of %0d held stops ran", held_trials, held_planned));
+    if (held_planned > 0) begin
+      $display("INFO %0d held stops, %0d with a read at the last cfg edge before STOPPED where an early acknowledge would show",
+               held_trials, held_telling_reads);
+      if (held_telling_reads == 0) fail("no held stop placed a read where an acknowledge one channel cycle early would show");
+    end
     if (sweep_offsets.size() > 0) begin
       sweep_offsets.sort();
       $display("INFO %0d sweep stops from %0d to %0d cfg cycles after the marker", sweep_offsets.size(), sweep_offsets[0],

@@ -44,6 +44,7 @@ EV_TEMPLATE_RACE = 5
 EV_STATUS = 6
 EV_WAIT = 7
 EV_STOP_SWEEP = 8
+EV_STOP_HELD = 9
 EV_RESET_TEMPLATE = 10
 EV_RESET_STOP = 11
 EV_RESET_STREAM = 12
@@ -732,10 +733,46 @@ def maxima():
     return case
 
 
+# Core cycles that the register test takes, with some margin
+REGISTER_TEST = 11500
+
+# Stops drained by a held stream: the last word taken between two cfg edges with the first
+# STATUS read in each of the cfg cycles that a read takes, then once on a cfg edge
+HELD_TRIALS = [(1, offset) for offset in range(5)] + [(0, 0)]
+
+
+def held_stops(case, channel, start):
+    """Tracking runs of one echo, each ended by a stop that a held stream drains."""
+    # ch_clkN rises 2.2 ns after core_clk, at the core period
+    case.phase_ps[channel] = 3750 + 2200
+    case.period_delta[channel] = 0
+    case.scene.append([channel, 0, 1000, case.random.randrange(300, 2400), 1300, 0])
+    frame, _ = case.position(channel, start)
+    case.template(channel, 0, GAUSSIAN, frame=frame + 1, pair=100)
+    time = case.core_time(channel, frame + 1, 100) + 64 * TAP_WRITE + 100
+    frame, pair = case.position(channel, time)
+    case.event(EV_STOP, channel, frame, pair, pair)
+    case.event(EV_SETTINGS, channel, frame, pair, pair, a0=len(case.segments))
+    time += IDLE_STOP + 7 * REGISTER_ACCESS
+    # No bin record completes within a run, so the waiting record is the frame's tracking record
+    settings = settings_words(echo_en=1, dither=case.random.randrange(0, 8), err_shift=8, kp=16, ki=4, accum=4096,
+                              distance=4, threshold=100)
+    for between, offset in HELD_TRIALS:
+        frame, pair = case.restart_point(channel, time)
+        first_frame = frame + 1
+        # Searched in the first frame, placed from the third, and stopped in the fourth
+        stop_frame = first_frame + 3
+        segment = case.segment(channel, first_frame, stop_frame - first_frame + 2, settings)
+        case.event(EV_RESTART, channel, frame, pair, pair + RESTART_WINDOW, segment)
+        case.event(EV_STOP_HELD, channel, stop_frame, 0, 0, between, offset)
+        time = case.core_time(channel, stop_frame + 1, 700)
+    return time
+
+
 def registers():
     case = Case("registers", REGISTERS, 0x4004, STRICT)
     case.event(EV_REGISTERS, GLOBAL, 0, 100, 100)
-    case.end = 0
+    case.end = held_stops(case, 3, REGISTER_TEST)
     return case
 
 
