@@ -734,11 +734,14 @@ def maxima():
 
 
 # Core cycles that the register test takes, with some margin
-REGISTER_TEST = 11500
+REGISTER_TEST = 11000
 
-# Stops drained by a held stream: the last word taken between two cfg edges with the first
-# STATUS read in each of the cfg cycles that a read takes, then once on a cfg edge
-HELD_TRIALS = [(1, offset) for offset in range(5)] + [(0, 0)]
+# Stops drained by a held stream, each with the last word taken between two cfg edges and the
+# first STATUS read in another of the five cfg cycles of the back-to-back read cadence
+HELD_OFFSETS = range(5)
+# Pulse of the held-stop runs, early in the frame so that the stop is over by the restart pair
+HELD_PULSE = 560
+HELD_RESTART_PAIR = 700
 
 
 def held_stops(case, channel, start):
@@ -746,10 +749,10 @@ def held_stops(case, channel, start):
     # ch_clkN rises 2.2 ns after core_clk, at the core period
     case.phase_ps[channel] = 3750 + 2200
     case.period_delta[channel] = 0
-    case.scene.append([channel, 0, 1000, case.random.randrange(300, 2400), 1300, 0])
+    case.scene.append([channel, 0, 1000, HELD_PULSE, 1300, 0])
     frame, _ = case.position(channel, start)
-    case.template(channel, 0, GAUSSIAN, frame=frame + 1, pair=100)
-    time = case.core_time(channel, frame + 1, 100) + 64 * TAP_WRITE + 100
+    case.template(channel, 0, GAUSSIAN, frame=frame + 1, pair=0)
+    time = case.core_time(channel, frame + 1, 0) + 64 * TAP_WRITE + 100
     frame, pair = case.position(channel, time)
     case.event(EV_STOP, channel, frame, pair, pair)
     case.event(EV_SETTINGS, channel, frame, pair, pair, a0=len(case.segments))
@@ -757,15 +760,15 @@ def held_stops(case, channel, start):
     # No bin record completes within a run, so the waiting record is the frame's tracking record
     settings = settings_words(echo_en=1, dither=case.random.randrange(0, 8), err_shift=8, kp=16, ki=4, accum=4096,
                               distance=4, threshold=100)
-    for between, offset in HELD_TRIALS:
-        frame, pair = case.restart_point(channel, time)
+    for offset in HELD_OFFSETS:
+        frame, pair = case.restart_point(channel, time, HELD_RESTART_PAIR, HELD_RESTART_PAIR + 100)
         first_frame = frame + 1
-        # Searched in the first frame, placed from the third, and stopped in the fourth
-        stop_frame = first_frame + 3
+        # Searched in the first frame, placed from the third, and stopped in it behind its record
+        stop_frame = first_frame + 2
         segment = case.segment(channel, first_frame, stop_frame - first_frame + 2, settings)
         case.event(EV_RESTART, channel, frame, pair, pair + RESTART_WINDOW, segment)
-        case.event(EV_STOP_HELD, channel, stop_frame, 0, 0, between, offset)
-        time = case.core_time(channel, stop_frame + 1, 700)
+        case.event(EV_STOP_HELD, channel, stop_frame, 0, 0, 1, offset)
+        time = case.core_time(channel, stop_frame, HELD_RESTART_PAIR)
     return time
 
 
