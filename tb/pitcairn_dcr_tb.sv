@@ -1096,6 +1096,8 @@ module pitcairn_dcr_tb;
   // one 1. An acknowledge one channel cycle early moves C one cfg cycle earlier whenever a cfg
   // edge falls between the 4th and 5th channel edges, which happens when the last word's
   // handshake lies between two cfg edges; the read whose answer is taken at C tells them apart.
+  // The core period that the clock process makes, in whole picoseconds per half period
+  real     core_period_ns;
   bit      held_watch = 0;
   int      held_channel = 0;
   bit      held_last_seen = 0;
@@ -1208,13 +1210,13 @@ module pitcairn_dcr_tb;
     if (between) @(negedge cfg_clk);
     else @(posedge cfg_clk);
     held_stream = 0;
-    release_edge = $realtime + period_ns;
+    release_edge = $realtime + core_period_ns;
 
     fork
       // The plan's acknowledge and STATUS edges, counted from the crossing's last pop
       begin
         wait (held_last_seen);
-        last_pop = held_last_time - period_ns;
+        last_pop = held_last_time - core_period_ns;
         seen = 0;
         for (int k = 0; k < 2; k++) begin
           if (ch_edge_time[channel][k] > last_pop) begin
@@ -1256,8 +1258,8 @@ module pitcairn_dcr_tb;
         fail($sformatf("case error: %s, ch_clk%0d edge %0d within 0.2 ns of a core edge", what, channel, k + 1));
       end
     end
-    if (held_last_time - release_edge > (TRACKING_WORDS - 1) * period_ns + 0.001 ||
-        held_last_time - release_edge < (TRACKING_WORDS - 1) * period_ns - 0.001) begin
+    if (held_last_time - release_edge > (TRACKING_WORDS - 1) * core_period_ns + 0.001 ||
+        held_last_time - release_edge < (TRACKING_WORDS - 1) * core_period_ns - 0.001) begin
       fail($sformatf("%s: last word taken %0.3f ns after the release, expected %0d core cycles", what,
                      held_last_time - release_edge, TRACKING_WORDS - 1));
     end
@@ -1269,9 +1271,9 @@ module pitcairn_dcr_tb;
 
     // Every read whose answer is taken up to the plan's STATUS edge answers 0, every later one 1
     telling = 0;
-    first_one = status_edge + (1 - READ_ANSWER_EDGES) * 2.0 * period_ns - held_last_time;
+    first_one = status_edge + (1 - READ_ANSWER_EDGES) * 2.0 * core_period_ns - held_last_time;
     foreach (read_time[i]) begin
-      answer_edge = read_time[i] + READ_ANSWER_EDGES * 2.0 * period_ns;
+      answer_edge = read_time[i] + READ_ANSWER_EDGES * 2.0 * core_period_ns;
       if (answer_edge <= status_edge + 0.001 && read_value[i]) begin
         fail($sformatf("%s: STOPPED reads 1 in a read handshaken %0.1f ns after the last word, per plan from %0.1f ns",
                        what, read_time[i] - held_last_time, first_one));
@@ -1303,20 +1305,20 @@ module pitcairn_dcr_tb;
   // every period
   function automatic real core_edge_distance(input realtime t);
     real phase;
-    phase = t - period_ns / 2.0 - period_ns * $floor((t - period_ns / 2.0) / period_ns);
-    return (phase < period_ns - phase) ? phase : period_ns - phase;
+    phase = t - core_period_ns / 2.0 - core_period_ns * $floor((t - core_period_ns / 2.0) / core_period_ns);
+    return (phase < core_period_ns - phase) ? phase : core_period_ns - phase;
   endfunction
 
   // Index of the cfg cycle that holds a time; cfg_clk rises with every other core edge, the first
   // one included
   function automatic int cfg_interval(input realtime t);
-    return $rtoi($floor((t - period_ns / 2.0) / (2.0 * period_ns)));
+    return $rtoi($floor((t - core_period_ns / 2.0) / (2.0 * core_period_ns)));
   endfunction
 
   // cfg_clk rises at every other core edge, first at the first core edge
   function automatic bit cfg_edge_at(input realtime t);
     int index;
-    index = $rtoi((t - period_ns / 2.0) / period_ns + 0.5);
+    index = $rtoi((t - core_period_ns / 2.0) / core_period_ns + 0.5);
     return (index % 2) == 0;
   endfunction
 
@@ -1996,6 +1998,7 @@ module pitcairn_dcr_tb;
     duty = word(H_DUTY);
     u_axil.delay_state = noise_seed | 1;
     core_half_ps = int'(period_ns * 500.0);
+    core_period_ns = 2.0 * core_half_ps / 1000.0;
     for (int c = 0; c < 4; c++) begin
       period_delta = int'(word(H_PERIOD + c));
       period_ps = 2 * core_half_ps + period_delta;
