@@ -16,9 +16,10 @@ the chip needs in order to place, clock, supply and drive the block.
 The figures come from the routed partition ``channel-p8-eco10``, the routed
 top ``top-v7-eco1`` and their sign-off runs ``signoff-channel-12`` and
 ``signoff-top-18``, all from one ``make signoff`` of ``c187140`` from a clean
-checkout. The partition passes every check. The top passes every
-check of timing, layout and the decks, but not the mutation bar, so it is not
-signed off. Figures of other runs name them.
+checkout. A clean ``make signoff`` of ``b03fd77`` rebuilt that layout byte
+for byte, and its sign-off at ``ce5f13a``, which changes only the bench
+(``signoff-channel-14``, ``signoff-top-19``), gives the same figures with
+SIGNOFF PASS at both levels. Figures of other runs name them.
 
 Outline and pins
 ----------------

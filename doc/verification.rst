@@ -80,6 +80,8 @@ cycles that a restart may take.
      - Words 0 to 6 equal the model's record of that frame number, in order. Word 7 is at least the number of frames missing so far and never more than the frames missing by the time of the next record. Frames may be missing only within three frames after a stalled ``m_axis_tready``, and never in runs with a free stream.
    * - Stop
      - Every frame whose last window pass ended 50 cycles or more before the stop write has its record. No record comes for a frame whose last pass starts more than 100 cycles after the stop write. ``STATUS.STOPPED`` reads 1 within 1,500 channel cycles plus the stalled cycles, and both phase commands are then 512.
+   * - Stop behind a held stream
+     - While the record waits behind the held stream, ``STOPPED`` reads 0. The stream's last word leaves the result FIFO at the core edge before its handshake, as the skid buffer is empty again from the record's third word. From there the plan (Stop controller) fixes the acknowledge at the 5th ``ch_clkN`` edge: two stages of the pointer synchronizer, the ``DRAIN`` edge that sees the FIFO empty, and the 2 cycles of ``GATE_OFF``. ``STOPPED`` follows at the 2nd cfg edge after it, and the register file takes a read's answer at the cfg edge after the read's address handshake. Every read whose answer is taken at that edge or before must read 0, and every later one 1. The last word must be taken 7 core cycles after the release, between two cfg edges as planned; the channel clock's edges must stay 0.2 ns or more from the core edges; and some stop must have a read at the last cfg edge before ``STOPPED`` with a cfg edge between the 4th and 5th channel edges, where an acknowledge one channel cycle early would read 1.
    * - Restart
      - ``STATUS`` is polled back to back from the run write's response on. A read that returns ``STOPPED`` = 0 must complete its data handshake at least 11 channel cycles after the write's last address or data handshake, and one must do so within 41 ``cfg_clk`` cycles. Both ends of that interval are taken so that the measured time can only be longer than the real one.
    * - Phase ports
@@ -123,8 +125,8 @@ many groups at once.
      - Minimum-length chip resets (60 ns) cut into a template write and into a stop write in each of 12 cfg cycles, once at a random time and once five cycles into a bin record, then a last run compared with the model
      - Chip reset rules, stream restarts on a header, results after the last reset
    * - ``registers``
-     - Register map, then a settings write 0 to 20 cycles after a run write, a settings write 0 to 20 cycles after a stop write, a stop 0 to 24 cycles into a restart and a restart 0 to 30 cycles into a stop
-     - Answers and read-back; refused answers come first and accepted ones after, never the other way
+     - Register map, then a settings write 0 to 20 cycles after a run write, a settings write 0 to 20 cycles after a stop write, a stop 0 to 24 cycles into a restart and a restart 0 to 30 cycles into a stop. Then five stops of channel 3 drained by a held stream: one echo tracking with A = 4,096 (no bin record), ``ch_clk3`` 2.2 ns after ``core_clk`` at the core period, the stream held from 60 pairs before the pass that makes the run's first tracking record ends, the stop written 150 pairs after that pass, and the stream released 40 cfg cycles after the stop's response so that the record's last word is taken between two cfg edges. ``STATUS`` is then read back to back, one read every 5 cfg cycles, with the first read in another of the five cfg cycles at each stop
+     - Answers and read-back; refused answers come first and accepted ones after, never the other way. For the held stops, the stop behind a held stream rule below
    * - ``templates``
      - A template write to an enabled echo before and after placement, loads to the disabled echo of a running channel, and writes right after a restart
      - SLVERR and unchanged correlations, new taps used after the next restart, SLVERR until ``STOPPED`` reads 0 and OKAY after
@@ -250,6 +252,12 @@ not for completeness. The drop count of the last record before a stop is not
 checked against later frames. A restart that slips past its pair window fails
 the run rather than being moved.
 
+The stops behind a held stream run on channel 3 alone, at one phase of
+``ch_clk3`` (2.2 ns after ``core_clk``) and at the core period, and always
+with one tracking record waiting. The other channels' stop controllers are
+the same module but are not driven through that sequence, and a drain that
+ends on a bin record or on the envelope FIFO is not timed.
+
 Two checks have not yet been seen to fail. The least restart time (``STOPPED``
 reads 1 for at least 11 channel cycles after a restart write) cannot fail with
 this AXI4-Lite master, whose first status read completes 14 channel cycles
@@ -262,30 +270,15 @@ that stop bin records.
 Mutants that survive
 --------------------
 
-The top's sign-off mutation run catches 25 of 30 mutants over all modules,
-below the bar of 85%, and 16 of 20 in control logic. The shortfall is listed
-in ``signoff/pending``. The partition's run catches 29 of 30 and 18 of 20.
-The survivors, and the reason that no short test reaches them:
+The top's sign-off mutation run catches 26 of 30 mutants over all modules,
+the bar, and 16 of 20 in control logic. The partition's run catches 29 of 30
+and 18 of 20. The survivors, and the reason that no short test reaches them:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - Stop controller wait of ``GATE_OFF`` shortened, in the logic of
-       ``stop_ack`` (top)
-     - ``STOPPED`` rises one channel cycle early during a stop, after the
-       root gate has closed, and the interface gives only an upper bound for
-       a stop. A probe of settings writes 0 to 6 cfg cycles after a stop
-       write, 64 stops at varied phases for each, answered the same with and
-       without it. By reasoning, not by a run: with ``ch_clkN`` at the core
-       period, as the bench runs channels 1 and 3, every step that a cfg
-       write starts spans an even number of channel cycles, so for a stop of
-       an idle channel the early acknowledge reaches the cfg synchronizer
-       between the same two cfg edges as the right one. It shows, one cfg
-       cycle early, only after a drain that ends an odd number of channel
-       cycles later, and then only to a test that knows the stop's exact
-       length, which no statement of the interface fixes.
    * - Template handshake ``tmpl_valid`` inverted (top)
      - The channel side then writes the last tap that it received in every
        cycle but the one in which a new tap arrives, which it writes a cycle

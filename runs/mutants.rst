@@ -32,6 +32,13 @@ The design was not changed.
      - 26 of 30 (87%)
      - 16 of 20 (80%)
      - 10 runs, 19 s
+   * - Tenth pass, after the held stops (``signoff-top-19``, ``ce5f13a``)
+     - 26 of 30 (87%)
+     - 16 of 20 (80%)
+     - 12 runs, 10.6 s
 
-The survivors left, and why no short test reaches them, are listed in the
-verification document.
+The eighth pass's RTL changes moved the draw, which then stood at 25 of 30
+until the tenth pass, whose held stops in the ``registers`` run catch the stop
+acknowledge set one channel cycle early (``runs/pass10.rst``). The survivors
+left, and why no short test reaches them, are listed in the verification
+document.

@@ -17,43 +17,46 @@ plan is `doc/design_review.rst` and the test plan `doc/verification.rst`.
 
 ## Status
 
-**The current design is not signed off, and release 1.2 is not made.** The
-eighth pass (`runs/pass8.rst`) mended three faults of release 1.1: span-bin
-groups that skipped frames on a free stream after every placement, a chip
-reset during a template write that could write a tap of the other echo, and
-port budgets counted from the block's own clock arrival instead of from the
-neighbours', which are balanced to the insertion limits. The ninth pass
-(`runs/pass9.rst`) mends the flat timing miss that it left: every buffer or
-inverter of the top that drives a partition pin now has the partition's
-assumed drive (`sg13g2_buf_4`), and the top's ECO round sizes up size-1
-drivers near their limits.
+**Both levels are signed off: SIGNOFF PASS for the partition and for the
+top, on commit `ce5f13a`.** Release 1.2 is not made: no `--release` run has
+been made of this design.
 
-The figures below come from one `make signoff` of `c187140` from a clean
-checkout with an empty build folder, at eight threads, in 2 h 48 min. It
-built the partition `channel-p8-eco10` and the top `top-v7-eco1`, whose
-routed DEFs are byte for byte those of the eighth pass's partition and of the
-ninth pass's trial top, and every step passed:
+The eighth pass (`runs/pass8.rst`) mended three faults of release 1.1:
+span-bin groups that skipped frames on a free stream after every placement, a
+chip reset during a template write that could write a tap of the other echo,
+and port budgets counted from the block's own clock arrival instead of from
+the neighbours', which are balanced to the insertion limits. The ninth pass
+(`runs/pass9.rst`) mended the flat timing miss that it left: every buffer or
+inverter of the top that drives a partition pin has the partition's assumed
+drive (`sg13g2_buf_4`), and the top's ECO round sizes up size-1 drivers near
+their limits. The tenth pass (`runs/pass10.rst`) changed only the bench: the
+`registers` run ends with five stops of channel 3 drained by a held stream,
+timed at the ports against the plan's stop controller, which brings the top's
+mutation run to the bar.
 
-- Partition (`signoff-channel-12`): **SIGNOFF PASS**, 30 checks. Setup
+The layout comes from one `make signoff` of `b03fd77` from a clean checkout
+with an empty build folder, at eight threads. It built the partition
+`channel-p8-eco10` and the top `top-v7-eco1`, whose routed DEFs and the
+partition's LEF and timing views are byte for byte those of the ninth pass.
+That run's partition sign-off failed the new `registers` run at the
+partition's bench period (a rounding fault of the bench, mended in
+`ce5f13a`), and it was stopped during the top's sign-off. `ce5f13a` changes
+only the bench; in the same checkout, on that layout, both levels were
+signed off again and the hand-off views and own checks were made again:
+
+- Partition (`signoff-channel-14`): **SIGNOFF PASS**, 30 checks. Setup
   +0.339 ns, hold +0.091 ns, 30.76 mW, IR 0.09%, DRC clean on all 862 rules.
-- Top (`signoff-top-18`): **SIGNOFF OPEN**. 30 checks pass, `record` and
-  `levels` among them, with setup +0.068 ns and hold +0.040 ns at the budgets
-  from the neighbours' clocks, 175.94 mW, IR 0.83% and DRC clean on the 590
-  main rules. Its mutation run catches 25 of 30 mutants against 26, which
-  stands in `signoff/pending`, so no `--release` run can pass.
+- Top (`signoff-top-19`): **SIGNOFF PASS**, 31 checks, `record` and `levels`
+  among them. Setup +0.068 ns and hold +0.040 ns at the budgets from the
+  neighbours' clocks, 175.94 mW, IR 0.83% and DRC clean on the 590 main
+  rules. Its mutation run catches 26 of 30 mutants and 16 of 20 in control
+  logic.
 - Hand-off views and constraints: every constraint check passes at both
   levels, both modes and both corners.
 - Own checks: all pass. The flat chip meets setup by +0.068 ns and hold by
-  +0.040 ns; `feN_frame` into the frame number, -0.227 ns on `top-v5-eco1`,
-  now meets by +0.230 ns.
+  +0.040 ns.
 
-The later commits merge the ECO round's new sizing into its existing
-procedure without changing what it does (checked on `top-v7`'s database, not
-by a new layout) and change documents and records. The survivor that the
-mutation run added in the eighth pass moves the stop acknowledge one channel
-cycle earlier, after the root gate has closed. By the reasoning in
-`doc/verification.rst` (Mutants that survive), no test of the interface can
-tell it from the design.
+The later commits change documents and records only.
 
 **Release 1.1 is signed off** (tag `v1.1` on `78ec55f`'s records,
 `runs/pass6.rst`: `signoff-channel-8`, `signoff-top-7`, `release-channel-2`,
@@ -62,76 +65,76 @@ tell it from the design.
 The RTL is frozen with T = 64, the partition outline at 1,040 x 1,760 um and
 the die at 4,360 x 2,180 um (see `doc/plan.rst`, RTL freeze). How the block
 is placed, clocked, supplied and driven in the chip is in
-`doc/integration.rst`. `signoff/pending` holds one row, the top's mutation
-score. The cell counts are compared with the specification's estimates in
-the table, which are not limits. The top's DRC runs the
-kit's main rules and leaves out its extra ones, as sign-off does at a release
-over 10,000 cells, with the reason in `signoff/pitcairn_dcr.toml`. The
-partition passes the extra rules in its own run.
+`doc/integration.rst`. No item is pending, so the project has no
+`signoff/pending`. The cell counts are compared with the specification's
+estimates in the table, which are not limits. The top's DRC runs the kit's
+main rules and leaves out its extra ones, as sign-off does at a release over
+10,000 cells, with the reason in `signoff/pitcairn_dcr.toml`. The partition
+passes the extra rules in its own run.
 
 A figure marked "in no run record" is in no record under `runs/`, so it
 stands unconfirmed until a run records it.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| `core_clk` period, func | 7.5 ns (133.3 MHz) | 7.5 ns | signoff-top-18 | c187140 | met |
-| `cfg_clk` period, func, edges aligned with `core_clk` | 15.0 ns (66.7 MHz) | 15.0 ns, timed together with `core_clk` | signoff-top-18 | c187140 | met |
-| `ch_clk0` to `ch_clk3` period, func | 7.499 ns (133.3 MHz, +100 ppm) | 7.499 ns | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Every clock in shift | 40 ns (25 MHz) | 40 ns | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Setup uncertainty, `core_clk` and `ch_clk` | 0.25 ns | 0.25 ns | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Setup uncertainty, `cfg_clk` | 0.45 ns | 0.45 ns | signoff-top-18 | c187140 | met |
-| Hold uncertainty | 0.05 ns | 0.05 ns | signoff-channel-12, signoff-top-18 | c187140 | met |
-| On-chip variation | 5% | 5% on cells and nets | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Front-end sample input delay, `ch_clkN` | 3.0 ns after the front-end's clock, 4.6 ns after the pin | 3.0 ns plus 0.71 to 0.76 ns (slow) over our mean, setup and hold met | signoff-top-18 | c187140 | met |
-| Phase command output delay, `ch_clkN` | 3.4 ns, hold to the front-end's clock | 3.4 ns, minimum -0.49 to -0.53 ns (fast) from our mean, setup and hold met | signoff-top-18 | c187140 | met |
-| AXI4-Stream input and output delay, `core_clk` | 3.75 ns, from the DMA's clock at 2.7 ns | 3.75 ns plus 0.56 ns (slow) at the input, minimum -0.34 ns (fast) at the outputs, setup and hold met | signoff-top-18 | c187140 | met |
-| AXI4-Lite input and output delay, `cfg_clk` | 8.25 ns, from the host's clock at 2.7 ns | 8.25 ns plus 1.17 ns (slow) at the inputs, minimum -0.62 ns (fast) at the outputs, setup and hold met | signoff-top-18 | c187140 | met |
-| Insertion delay, `core_clk` | 2.7 ns | 2.416 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
-| Insertion delay, `cfg_clk` | 2.7 ns | 1.686 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
-| Insertion delay, `ch_clk` through the partition | 4.6 ns | 4.110 to 4.307 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
-| Skew, `core_clk` | 0.5 ns | 0.363 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
-| Skew, `cfg_clk` | 0.5 ns | 0.207 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
-| Skew, `ch_clk` through the partition | 0.6 ns | 0.450 ns in every channel | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
-| Recovery and removal, slow and fast corners with OCV | 0 | met at both levels (sign-off's recovery and removal items; the figures are in its reports, in no run record) | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` in signoff-channel-12, signoff-top-18 | c187140 | met |
-| Throughput over four channels | 8 samples per cycle | 8.000 | bench `test=workload` in signoff-channel-12, signoff-top-18 | c187140 | met |
-| Acceptance run length | 40,000 core cycles | 39,000 | case file of `test=acceptance`; every bench run within 40,000 (at most 39,500) by sign-off's goal in signoff-top-18 | c187140 | met |
+| `core_clk` period, func | 7.5 ns (133.3 MHz) | 7.5 ns | signoff-top-19 | ce5f13a | met |
+| `cfg_clk` period, func, edges aligned with `core_clk` | 15.0 ns (66.7 MHz) | 15.0 ns, timed together with `core_clk` | signoff-top-19 | ce5f13a | met |
+| `ch_clk0` to `ch_clk3` period, func | 7.499 ns (133.3 MHz, +100 ppm) | 7.499 ns | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Every clock in shift | 40 ns (25 MHz) | 40 ns | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Setup uncertainty, `core_clk` and `ch_clk` | 0.25 ns | 0.25 ns | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Setup uncertainty, `cfg_clk` | 0.45 ns | 0.45 ns | signoff-top-19 | ce5f13a | met |
+| Hold uncertainty | 0.05 ns | 0.05 ns | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| On-chip variation | 5% | 5% on cells and nets | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Front-end sample input delay, `ch_clkN` | 3.0 ns after the front-end's clock, 4.6 ns after the pin | 3.0 ns plus 0.71 to 0.76 ns (slow) over our mean, setup and hold met | signoff-top-19 | ce5f13a | met |
+| Phase command output delay, `ch_clkN` | 3.4 ns, hold to the front-end's clock | 3.4 ns, minimum -0.49 to -0.53 ns (fast) from our mean, setup and hold met | signoff-top-19 | ce5f13a | met |
+| AXI4-Stream input and output delay, `core_clk` | 3.75 ns, from the DMA's clock at 2.7 ns | 3.75 ns plus 0.56 ns (slow) at the input, minimum -0.34 ns (fast) at the outputs, setup and hold met | signoff-top-19 | ce5f13a | met |
+| AXI4-Lite input and output delay, `cfg_clk` | 8.25 ns, from the host's clock at 2.7 ns | 8.25 ns plus 1.17 ns (slow) at the inputs, minimum -0.62 ns (fast) at the outputs, setup and hold met | signoff-top-19 | ce5f13a | met |
+| Insertion delay, `core_clk` | 2.7 ns | 2.416 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | ce5f13a | met |
+| Insertion delay, `cfg_clk` | 2.7 ns | 1.686 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | ce5f13a | met |
+| Insertion delay, `ch_clk` through the partition | 4.6 ns | 4.110 to 4.307 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | ce5f13a | met |
+| Skew, `core_clk` | 0.5 ns | 0.363 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | ce5f13a | met |
+| Skew, `cfg_clk` | 0.5 ns | 0.207 ns | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | ce5f13a | met |
+| Skew, `ch_clk` through the partition | 0.6 ns | 0.450 ns in every channel | own `insertion_delay_skew`, top-v7-eco1 with channel-p8-eco10 | ce5f13a | met |
+| Recovery and removal, slow and fast corners with OCV | 0 | met at both levels (sign-off's recovery and removal items; the figures are in its reports, in no run record) | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Steer loop latency, port to port | 12 cycles | 10 | bench `test=workload` in signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Throughput over four channels | 8 samples per cycle | 8.000 | bench `test=workload` in signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Acceptance run length | 40,000 core cycles | 39,000 | case file of `test=acceptance`; every bench run within 40,000 (at most 39,500) by sign-off's goal in signoff-top-19 | ce5f13a | met |
 | Acceptance stops and restarts per channel | at least 5, at random phase, under full load | 5, 5, 6 and 8 (channels 0 to 3) planned by the case file; the bench's count (its `INFO chN: S stops, R restarts` line) is in no run record | bench `test=acceptance` | 651bc93 | met by the schedule |
-| Acceptance results against the model | running channels bit for bit, restarted ones from their first full frame | `BENCH PASS` | bench `test=acceptance` in signoff-channel-12, signoff-top-18 | c187140 | met |
-| Span bins on a free stream | no group skips a frame | every group's records exactly `A` frames apart; first records staggered by `g mod 4` | bench `test=readout` and `test=workload` in signoff-top-18 | c187140 | met |
+| Acceptance results against the model | running channels bit for bit, restarted ones from their first full frame | `BENCH PASS` | bench `test=acceptance` in signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Span bins on a free stream | no group skips a frame | every group's records exactly `A` frames apart; first records staggered by `g mod 4` | bench `test=readout` and `test=workload` in signoff-top-19 | ce5f13a | met |
 | Templates through a chip reset | no tap changes that no write addressed | none in four orders of register clearing | own `make template-reset` | f658bd7 | met |
-| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.5% | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 25 of 30 and 16 of 20 | signoff-channel-12, signoff-top-18 | c187140 | open at the top (`signoff/pending`) |
-| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 (partition), 24 of 24 (top) | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Setup, func and shift, slow, extracted | 0 | partition +0.339 ns, top +0.068 ns | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Hold, every mode and corner | 0 | partition +0.091 ns, top +0.040 ns | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Flat timing, both levels with SPEF, both modes and corners | 0 | setup +0.068 ns (slow), through a partition pin +0.230 ns (`feN_frame`); hold +0.040 ns (fast), through a partition pin +0.096 ns | own `flat_timing`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
-| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.23 ns | own `pulse_width`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
-| Slew, capacitance, fanout, port buffers | library and specification limits | all met at both levels; at the top the nearest are a partition antenna diode at 2.27 ns of slew (2.51), an SRAM output at 28.8 fF (64) and fanout 8 (8) | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Partition utilization | 52% | 52.5% (own `utilization`, passing range 51% to 53%) | own `utilization`, channel-p8-eco10 | c187140 | met |
-| Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-v7-eco1 | c187140 | met |
-| Static IR drop, partition, VDD / VSS | 1.5% | 0.09% / 0.09% | signoff-channel-12 | c187140 | met |
-| Static IR drop, top, VDD / VSS | 1.5% | 0.82% / 0.83% | signoff-top-18 | c187140 | met |
-| Static IR drop per rail, both levels added | 3% | VDD 0.91%, VSS 0.92% (sums of the rows above) | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Die outline, fixed at RTL freeze | 4,360 x 2,180 um (9,504,800 um2) | 9,504,800 um2 | signoff-top-18 | c187140 | met |
-| Aspect ratio | about 2:1 | 2.00 | signoff-top-18 | c187140 | met |
-| Partition outline, fixed at RTL freeze | 1,040 x 1,760 um (1,830,400 um2) | 1,830,400 um2 | signoff-channel-12 | c187140 | met |
-| Pin sides | partitions in a row on the south edge with the front-end buses in channel order, AXI4-Lite and AXI4-Stream north, clocks and reset mid-west | as specified | signoff-top-18 (placement) | c187140 | met |
-| Layers | partitions Metal1 to Metal5 and TopMetal1, the top adds TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 (partition) and TopMetal2 (top) | signoff-channel-12, signoff-top-18 | c187140 | met |
-| DRC, partition | no marker | none, 862 rules | signoff-channel-12 | c187140 | met |
-| LVS, partition | clean | clean | signoff-channel-12 | c187140 | met |
-| DRC, top | no marker | none on the 590 main rules; the extra rules are left out, as at any release over 10,000 cells | signoff-top-18 | c187140 | met |
-| LVS, top | clean | clean, with the partition taken from its run | signoff-top-18 | c187140 | met |
-| Antenna | clean | none at either level | signoff-channel-12, signoff-top-18 | c187140 | met |
-| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, top-v7-eco1 with channel-p8-eco10 | c187140 | met |
-| Cells per partition, synthesized, sign-off count | 54,000 (1.5 x 36,000) | 30,827 (28,804 without buffers and ties); the plan's estimate was 18,000 | signoff-channel-12 | c187140 | met |
-| Cells per partition, placed |  | 35,049 (sign-off's count) | signoff-channel-12 | c187140 | recorded |
-| Cells at the top, synthesized, sign-off count | 42,000 (1.5 x 28,000) | 29,530 (27,045 without buffers and ties); the plan's estimate was 14,000 | signoff-top-18 | c187140 | met |
-| Cells at the top, placed |  | 38,267 (sign-off's count) | signoff-top-18 | c187140 | recorded |
-| Placed cells, whole chip | about 86,000 | 178,463 (4 x 35,049 + 38,267) | signoff-channel-12, signoff-top-18 | c187140 | over the estimate |
-| SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-18 | c187140 | met |
-| Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (signoff-channel-12, the clean run of c187140) | signoff-channel-12 | c187140 | met |
-| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF OPEN (signoff-top-18): every check passes but `mutants`, which is open | signoff-top-18 | c187140 | open |
+| Coverage, lines / branches | 90% / 90% | partition 98.7% / 97.1%, top 97.9% / 96.5% | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20 | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Gate simulation, three random starts and all ones | all runs pass | 22 of 22 (partition), 24 of 24 (top) | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Setup, func and shift, slow, extracted | 0 | partition +0.339 ns, top +0.068 ns | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Hold, every mode and corner | 0 | partition +0.091 ns, top +0.040 ns | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Flat timing, both levels with SPEF, both modes and corners | 0 | setup +0.068 ns (slow), through a partition pin +0.230 ns (`feN_frame`); hold +0.040 ns (fast), through a partition pin +0.096 ns | own `flat_timing`, top-v7-eco1 with channel-p8-eco10 | ce5f13a | met |
+| Minimum pulse width at register and SRAM clock pins | no violation | none, worst +3.23 ns | own `pulse_width`, top-v7-eco1 with channel-p8-eco10 | ce5f13a | met |
+| Slew, capacitance, fanout, port buffers | library and specification limits | all met at both levels; at the top the nearest are a partition antenna diode at 2.27 ns of slew (2.51), an SRAM output at 28.8 fF (64) and fanout 8 (8) | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Partition utilization | 52% | 52.5% (own `utilization`, passing range 51% to 53%) | own `utilization`, channel-p8-eco10 | ce5f13a | met |
+| Plain channels between partitions | 50 um | 40 um | own `channel_width`, top-v7-eco1 | ce5f13a | met |
+| Static IR drop, partition, VDD / VSS | 1.5% | 0.09% / 0.09% | signoff-channel-14 | ce5f13a | met |
+| Static IR drop, top, VDD / VSS | 1.5% | 0.82% / 0.83% | signoff-top-19 | ce5f13a | met |
+| Static IR drop per rail, both levels added | 3% | VDD 0.91%, VSS 0.92% (sums of the rows above) | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Die outline, fixed at RTL freeze | 4,360 x 2,180 um (9,504,800 um2) | 9,504,800 um2 | signoff-top-19 | ce5f13a | met |
+| Aspect ratio | about 2:1 | 2.00 | signoff-top-19 | ce5f13a | met |
+| Partition outline, fixed at RTL freeze | 1,040 x 1,760 um (1,830,400 um2) | 1,830,400 um2 | signoff-channel-14 | ce5f13a | met |
+| Pin sides | partitions in a row on the south edge with the front-end buses in channel order, AXI4-Lite and AXI4-Stream north, clocks and reset mid-west | as specified | signoff-top-19 (placement) | ce5f13a | met |
+| Layers | partitions Metal1 to Metal5 and TopMetal1, the top adds TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 (partition) and TopMetal2 (top) | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| DRC, partition | no marker | none, 862 rules | signoff-channel-14 | ce5f13a | met |
+| LVS, partition | clean | clean | signoff-channel-14 | ce5f13a | met |
+| DRC, top | no marker | none on the 590 main rules; the extra rules are left out, as at any release over 10,000 cells | signoff-top-19 | ce5f13a | met |
+| LVS, top | clean | clean, with the partition taken from its run | signoff-top-19 | ce5f13a | met |
+| Antenna | clean | none at either level | signoff-channel-14, signoff-top-19 | ce5f13a | met |
+| Scan shift through every chain | all pass | 8 partition and 48 chip chains pass | own `scan_shift`, top-v7-eco1 with channel-p8-eco10 | ce5f13a | met |
+| Cells per partition, synthesized, sign-off count | 54,000 (1.5 x 36,000) | 30,827 (28,804 without buffers and ties); the plan's estimate was 18,000 | signoff-channel-14 | ce5f13a | met |
+| Cells per partition, placed |  | 35,049 (sign-off's count) | signoff-channel-14 | ce5f13a | recorded |
+| Cells at the top, synthesized, sign-off count | 42,000 (1.5 x 28,000) | 29,530 (27,045 without buffers and ties); the plan's estimate was 14,000 | signoff-top-19 | ce5f13a | met |
+| Cells at the top, placed |  | 38,267 (sign-off's count) | signoff-top-19 | ce5f13a | recorded |
+| Placed cells, whole chip | about 86,000 | 178,463 (4 x 35,049 + 38,267) | signoff-channel-14, signoff-top-19 | ce5f13a | over the estimate |
+| SRAMs | 20 | 20: 16 of 256x32 in the partitions, 4 of 256x16 at the top | signoff-top-19 | ce5f13a | met |
+| Sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (signoff-channel-14, 30 checks) | signoff-channel-14 | ce5f13a | met |
+| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (signoff-top-19, 31 checks) | signoff-top-19 | ce5f13a | met |
 
 The template length stays at 64 taps. It is the only length from 32 to 96 whose
 early and late halves are each one 16-cycle half-period of the dither, which a
