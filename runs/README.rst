@@ -837,6 +837,15 @@ unless a row says otherwise.
      - 0 (sign-off, 590 main rules)
      - IR 0.83%, power 175.94 mW
      - ``pass10.rst``
+   * - signoff-channel-15 and signoff-top-20 (``0c1c816``, same layout)
+     - whole sign-off of both levels: SIGNOFF PASS; every figure equal to the two rows above
+     - +0.339 / +0.068
+     - 0
+     - +0.091 / +0.040
+     -
+     - 0
+     - as above
+     - ``pass10.rst``
 
 Other records: ``signoff_pass6_excerpt.txt`` (the check lines of the sixth pass's sign-off and release runs), ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
 pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench

@@ -137,6 +137,12 @@ both levels, then the hand-off views and the own checks (the steps of
 ``make test`` from a clean checkout of ``ce5f13a`` with an empty build
 folder passed; its top mutation run caught 26 of 30 and 16 of 20.
 
+Sign-off of both levels on ``0c1c816``, which changes only documents and
+records, ran in the same checkout on the same layout: ``signoff-channel-15``
+SIGNOFF PASS (30 checks) and ``signoff-top-20`` SIGNOFF PASS (31 checks),
+every figure equal to ``signoff-channel-14`` and ``signoff-top-19`` but the
+bench's simulation time.
+
 What stays open or was left
 ---------------------------
 

@@ -56,7 +56,9 @@ signed off again and the hand-off views and own checks were made again:
 - Own checks: all pass. The flat chip meets setup by +0.068 ns and hold by
   +0.040 ns.
 
-The later commits change documents and records only.
+The later commits change documents and records only. Sign-off of both levels
+on the records commit `0c1c816`, on the same layout (`signoff-channel-15`,
+`signoff-top-20`), gave SIGNOFF PASS again with every figure equal.
 
 **Release 1.1 is signed off** (tag `v1.1` on `78ec55f`'s records,
 `runs/pass6.rst`: `signoff-channel-8`, `signoff-top-7`, `release-channel-2`,
