@@ -105,9 +105,11 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` only if nothing failed and prints ``FIGURE
-cycles``. Every run stays under 40,000 core cycles. A run stops after 30 errors, or
-after the number given with ``+error_limit``, which helps when a fault shows in
-many groups at once.
+cycles``. The twelve runs of the bench each stay under 40,000 core cycles. The
+``frames`` run takes 357,548, because the frame number reaches bit 8 only after
+256 frames, so sign-off runs it as an extra bench in its coverage and mutation
+checks alone. A run stops after 30 errors, or after the number given with
+``+error_limit``, which helps when a fault shows in many groups at once.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +133,8 @@ many groups at once.
      - A template write to an enabled echo before and after placement, loads to the disabled echo of a running channel, and writes right after a restart
      - SLVERR and unchanged correlations, new taps used after the next restart, SLVERR until ``STOPPED`` reads 0 and OKAY after
    * - ``stalls``
-     - All four channels in step, so their readouts fall in the same frame, then a 4,008-cycle stall, a 400-cycle stall and 59% random ``tready``, with a stop during the long stall
-     - Every record by frame number, drops counted, none while the stream is free
+     - All four channels in step, so their readouts fall in the same frame, then a 4,008-cycle stall, a 400-cycle stall, one ready cycle in six for the rest of that frame and 59% random ``tready``, with a stop during the long stall
+     - Every record by frame number, drops counted, none while the stream is free. While the stream trickles, every result FIFO stays full, so a formatter waits before each word of a bin record in turn with its memory reads outstanding, and a pair lost or overwritten in its buffer changes the bins
    * - ``tracking``
      - A centred symmetric pulse without noise, then moved one sample each way; echoes in bins 1, 15, 151 and 166; a full-scale negative burst; a flat-topped peak; two equal peaks with both echoes and with one; one echo over noise below the threshold; no echo at all
      - Zero error and a constant 512 for the centred pulse, the sign of ``late - early`` for the moved ones, placement through the records and ``STATUS``
@@ -151,6 +153,9 @@ many groups at once.
    * - ``readout``
      - Both echoes, A = 4 and a free stream throughout, with the markers of all channels in step. Channel 3 alone after the power-on reset, with both its templates loaded and the other channels' echoes disabled, ``DITHER`` 5, ``ERR_SHIFT`` 9, ``KP`` 16, ``KI`` 4, ``N`` = 1, ``DISTANCE`` 8, threshold 64 and two pulses that the search places at ``p`` = 616 and 792. Channels 0 and 2 are restarted 5 frames after its placement and channel 1 8 frames after it, while the other three run, and the run ends 10 frames after channel 1's placement. Four channels restarted together are the ``workload`` run
      - Every group's first record ends with frame ``P + A - 1 - (g mod 4)``, every later one exactly ``A`` frames after the previous one, and no group is overdue. The generator stops if channel 3's search would place anything but 616 and 792
+   * - ``frames``
+     - Channel 0 alone, the others stopped, with both echoes, A = 4 and a free stream for 264 frames after its restart, so that every group sends records that name frames 256 to 263
+     - Every record by frame number, as in ``readout``, and some bin record must name a frame above 255
 
 Case files
 ----------
@@ -166,7 +171,7 @@ line after a comment line. Offsets are word addresses in the file.
    * - 0
      - 0x44435243
    * - 1 to 5
-     - Run kind, noise seed, last core cycle (0 for as long as the schedule takes), flags (bit 0 free stream, bit 1 figures), ``tready`` duty in 1/256
+     - Run kind, noise seed, last core cycle (0 for as long as the schedule takes), flags (bit 0 free stream, bit 1 figures, bit 2 a bin record must name a frame above 255), ``tready`` duty in 1/256
    * - 6, 7
      - Offset and count of stall windows (start cycle, length)
    * - 8 to 23
@@ -257,6 +262,10 @@ The stops behind a held stream run on channel 3 alone, at one phase of
 with one tracking record waiting. The other channels' stop controllers are
 the same module but are not driven through that sequence, and a drain that
 ends on a bin record or on the envelope FIFO is not timed.
+
+Sign-off runs ``frames`` in coverage and mutants only. Gate simulation does
+not run it, and at a release sign-off leaves extra benches out of both checks,
+so a frame-number fault above bit 7 then counts as a survivor.
 
 Two checks have not yet been seen to fail. The least restart time (``STOPPED``
 reads 1 for at least 11 channel cycles after a restart write) cannot fail with

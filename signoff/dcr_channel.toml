@@ -79,3 +79,26 @@ reason = "Scan flops and chains are inserted after synthesis; the RTL ties scan_
 scheme = "static"
 from = ["set_*"]
 reason = "Settings are written only while the channel is stopped with its clock gate closed, so they never change while ch_clk runs."
+
+# The bin header's frame number reaches bit 8 only after 256 frames of 1,336
+# pairs, far past the bench's 40,000-cycle runs, so this run stands apart. It
+# counts in coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "pitcairn_dcr_tb"
+files = [
+  "rtl/dcr_sram_256x16.sv",
+  "rtl/dcr_async_fifo.sv",
+  "rtl/dcr_template_bridge.sv",
+  "rtl/dcr_stop_controller.sv",
+  "rtl/dcr_channel_slice.sv",
+  "rtl/dcr_coarse_search.sv",
+  "rtl/dcr_register_file.sv",
+  "rtl/dcr_skid_buffer.sv",
+  "rtl/dcr_stream_arbiter.sv",
+  "rtl/pitcairn_dcr.sv",
+  "tb/dcr_tb_clock.sv",
+  "tb/dcr_tb_axil_master.sv",
+  "tb/dcr_tb_stream_monitor.sv",
+  "tb/pitcairn_dcr_tb.sv",
+]
+plusargs = ["+test=frames"]

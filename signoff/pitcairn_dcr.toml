@@ -124,3 +124,11 @@ reason = "No register has a field in these bits and the ID value 0x44435231 has 
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "Address bits [1:0] are ignored (word registers), and no writable field lies above bit 15, so those write-data bits are ignored as reserved."
+
+# The bin header's frame number reaches bit 8 only after 256 frames of 1,336
+# pairs, far past the bench's 40,000-cycle runs, so this run stands apart. It
+# counts in coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "pitcairn_dcr_tb"
+files = ["tb/dcr_tb_clock.sv", "tb/dcr_tb_axil_master.sv", "tb/dcr_tb_stream_monitor.sv", "tb/pitcairn_dcr_tb.sv"]
+plusargs = ["+test=frames"]

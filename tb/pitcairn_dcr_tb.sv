@@ -65,6 +65,7 @@ module pitcairn_dcr_tb;
   // Flags
   localparam int F_STRICT = 0;
   localparam int F_FIGURES = 1;
+  localparam int F_HIGH_FRAMES = 2;
 
   // Events
   localparam int EV_TEMPLATE = 1;
@@ -761,6 +762,7 @@ module pitcairn_dcr_tb;
   // after the previous one. Where the stream has stalled, a record only has to follow the previous one's
   // departure within A frames, and arrive within a few frames of free stream.
   int max_bin_lag = 0;
+  int max_bin_frame = -1;
 
   function automatic int first_bin_end(input int segment, input int group, input int placement);
     return placement + seg_accum(segment) - 1 - group % STAGGER;
@@ -854,6 +856,7 @@ module pitcairn_dcr_tb;
     echo = words[0][27];
     group = words[0][26:22];
     last_frame = words[0][15:0];
+    if (last_frame > max_bin_frame) max_bin_frame = last_frame;
     segment = record_segment(channel);
     if (words[0][21:16] != 0) fail($sformatf("ch%0d: bin header 0x%08h has reserved bits set", channel, words[0]));
     if (segment < 0) begin
@@ -2085,6 +2088,10 @@ module pitcairn_dcr_tb;
     end
     $display("INFO latest bin record %0d pairs after its last frame, shortest restart %0d channel cycles",
              max_bin_lag, shortest_restart);
+    if (run_flags[F_HIGH_FRAMES]) begin
+      $display("INFO highest frame number in a bin record %0d", max_bin_frame);
+      if (max_bin_frame < 256) fail("no bin record names a frame above 255");
+    end
     held_planned = 0;
     for (int i = 0; i < word(H_EVENT_N); i++) begin
       if (event_field(i, 0) == EV_STOP_HELD) held_planned++;

@@ -29,11 +29,12 @@ NO_RECORD = 0xFFFFFFFF
 HEADER_WORDS = 40
 
 # Run kinds
-WORKLOAD, ACCEPTANCE, RESET, REGISTERS, TEMPLATES, STALLS, TRACKING, RESTARTS, SEARCH, MAXIMA, ABORTS, READOUT = range(1, 13)
+WORKLOAD, ACCEPTANCE, RESET, REGISTERS, TEMPLATES, STALLS, TRACKING, RESTARTS, SEARCH, MAXIMA, ABORTS, READOUT, FRAMES = range(1, 14)
 
 # Flags
 STRICT = 1
 FIGURES = 2
+HIGH_FRAMES = 4
 
 # Events
 EV_TEMPLATE = 1
@@ -64,6 +65,13 @@ BUSY_STOP = 1700
 CONFIRM = 90
 RESTART_WINDOW = 300
 LATEST_RESTART_PAIR = 1000
+
+# Frames of the long run after its restart, so that every group sends records past frame 255
+FRAME_COUNT_END = 264
+
+# Stream back-pressure of one ready cycle in this many, which holds every channel's result
+# FIFO full and makes the formatter wait before each word in turn
+TRICKLE_PERIOD = 6
 
 # Stop sweep, first offset in cfg cycles and pairs of the restart and of the lead-in
 SWEEP_FIRST = 162
@@ -462,10 +470,15 @@ def stalls():
             segment = case.segment(channel, restart_frame + 1, last_frame - restart_frame + 2, settings)
             case.event(EV_RESTART, channel, restart_frame, 100, 100 + RESTART_WINDOW, segment)
         segments.append(segment)
-    # First readout round with a free stream, then a long stall and random back-pressure
+    # First readout round with a free stream, then a long stall, a short one that leaves every
+    # FIFO full, trickling back-pressure and random back-pressure
     placement = restart_frame + 1 + 2
     stall_start = case.core_time(0, placement + 5, 200)
     case.stalls = [[stall_start, 3 * FRAME_PAIRS], [case.core_time(0, placement + 9, 0), 400]]
+    trickle = case.core_time(0, placement + 9, 400)
+    while trickle + TRICKLE_PERIOD < case.core_time(0, placement + 10, 0):
+        case.stalls.append([trickle + 1, TRICKLE_PERIOD - 1])
+        trickle += TRICKLE_PERIOD
     case.duty = 150
     case.duty_from = case.core_time(0, placement + 10, 0)
     case.end = end
@@ -910,6 +923,29 @@ def readout():
     case.end = end
     return case
 
+def frames():
+    case = Case("frames", FRAMES, 0xD00D, STRICT | HIGH_FRAMES)
+    case.offset = [700] * 4
+    case.phase_ps = [500, 1300, 2100, 2900]
+
+    # Channel 0 alone, long enough for its frame number to pass 255
+    for channel in (1, 2, 3):
+        case.event(EV_STOP, channel)
+    two_echo_scene(case, 0, 0, FRAME_COUNT_END + 10)
+    case.template(0, 0, GAUSSIAN)
+    case.template(0, 1, NOISY)
+    case.event(EV_STOP, 0)
+    ready = 100 + 2 * 64 * TAP_WRITE + IDLE_STOP
+    settings = settings_words(echo_en=3, dither=4, err_shift=8, kp=24, ki=3, accum=4, search_frames=1, distance=8,
+                              threshold=96)
+    case.event(EV_SETTINGS, 0, a0=len(case.segments))
+    frame, pair = case.restart_point(0, ready + 7 * REGISTER_ACCESS)
+    segment = case.segment(0, frame + 1, FRAME_COUNT_END + 3, settings)
+    case.event(EV_RESTART, 0, frame, pair, pair + RESTART_WINDOW, segment)
+    case.end = case.core_time(0, frame + 1 + FRAME_COUNT_END, 200)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "acceptance": acceptance,
@@ -923,6 +959,7 @@ RUNS = {
     "maxima": maxima,
     "aborts": aborts,
     "readout": readout,
+    "frames": frames,
 }
 
 
