@@ -265,7 +265,8 @@ ends on a bin record or on the envelope FIFO is not timed.
 
 Sign-off runs ``frames`` in coverage and mutants only. Gate simulation does
 not run it, and at a release sign-off leaves extra benches out of both checks,
-so a frame-number fault above bit 7 then counts as a survivor.
+so a mutant in the upper byte of a bin header's frame number would then
+survive.
 
 Two checks have not yet been seen to fail. The least restart time (``STOPPED``
 reads 1 for at least 11 channel cycles after a restart write) cannot fail with

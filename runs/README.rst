@@ -27,8 +27,9 @@ port buffers of the partition's assumed drive, ``top-v6-eco1`` and
 near their limits, and ``top-v7`` with every driver of a partition pin at that
 drive, ``top-v7-eco1`` after its ECO round. The tenth pass changed only the
 bench, and its clean ``make signoff`` rebuilt ``channel-p8-eco10`` and
-``top-v7-eco1`` byte for byte. A sign-off row whose stage names checks ran
-only those.
+``top-v7-eco1`` byte for byte. The eleventh pass also changed only the bench,
+and its ``make signoff`` built them again with every sign-off figure equal.
+A sign-off row whose stage names checks ran only those.
 Up to placement, timing is the flow's, with ``scan_en`` and ``test_mode``
 free, 5% derates and the plan's uncertainties, and hold is before repair.
 After routing it is read on the flow's own extraction in func mode, and the
@@ -846,6 +847,24 @@ unless a row says otherwise.
      - 0
      - as above
      - ``pass10.rst``
+   * - signoff-channel-16 (``a5a025d``, channel-p8-eco10 of the ``make signoff`` started on ``4079737``)
+     - whole sign-off: SIGNOFF PASS, mutants 29 of 30 and 18 of 20
+     - +0.339
+     - 0
+     - +0.091
+     -
+     - 0 (sign-off, 862 rules)
+     - IR 0.09%, power 30.76 mW
+     - ``pass11.rst``
+   * - signoff-top-21 (``a5a025d``, top-v7-eco1 of the same run)
+     - whole sign-off: SIGNOFF PASS, 31 checks, mutants 26 of 30 and 16 of 20
+     - +0.068
+     - 0
+     - +0.040
+     -
+     - 0 (sign-off, 590 main rules)
+     - IR 0.83%, power 175.94 mW
+     - ``pass11.rst``
 
 Other records: ``signoff_pass6_excerpt.txt`` (the check lines of the sixth pass's sign-off and release runs), ``signoff_pass5_excerpt.txt`` (the check lines of the fifth pass), ``signoff_pass4_excerpt.txt`` (the check lines of the fourth
 pass's sign-off and release runs), ``bench_clock_gates.rst`` (template clock gates against bench
@@ -853,6 +872,5 @@ speed) and ``mutants.rst`` (mutation runs). The pictures are
 ``dcr_channel_place.png`` (channel-p7), ``pitcairn_dcr_place.png`` (top-p9),
 ``dcr_channel_route.png`` (channel-eco10, fill cells left out) and
 ``pitcairn_dcr_route.png`` (top-v7-eco1, cell density of the routed top).
-``signoff_pass8_excerpt.txt``, ``signoff_pass9_excerpt.txt`` and
-``signoff_pass10_excerpt.txt`` hold the check lines of the eighth, ninth and
-tenth passes' sign-off runs.
+``signoff_pass8_excerpt.txt`` to ``signoff_pass11_excerpt.txt`` hold the
+check lines of the eighth to eleventh passes' sign-off runs.

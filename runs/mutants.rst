@@ -36,9 +36,16 @@ The design was not changed.
      - 26 of 30 (87%)
      - 16 of 20 (80%)
      - 12 runs, 10.6 s
+   * - Eleventh pass, with trickling back-pressure and the ``frames`` run (``signoff-top-21``, ``a5a025d``)
+     - 26 of 30 (87%)
+     - 16 of 20 (80%)
+     - 12 runs, 17.6 s by sign-off's simulation time, and ``frames``, about 7 s
 
 The eighth pass's RTL changes moved the draw, which then stood at 25 of 30
 until the tenth pass, whose held stops in the ``registers`` run catch the stop
-acknowledge set one channel cycle early (``runs/pass10.rst``). The survivors
+acknowledge set one channel cycle early (``runs/pass10.rst``). The eleventh
+pass added tests for two faults outside the draw, a readout credit counter
+that subtracts its reads and a bin header that takes the wrong bits of the
+frame number (``runs/pass11.rst``). The draw and its results did not change. The survivors
 left, and why no short test reaches them, are listed in the verification
 document.
