@@ -129,6 +129,10 @@ The check lines of both runs are in ``signoff_pass11_excerpt.txt``. The first
 typical and fast). The ninth and tenth passes recorded no hashes, so byte
 identity with their layout was not checked here.
 
+``.ci/run`` from a clean checkout of ``1ab9b05``, with an empty build folder
+and an empty ``HOME``, passed in 14 min 35 s at 15 threads. Its top mutation
+run caught 26 of 30 and 16 of 20.
+
 What stays open or was left
 ---------------------------
 
